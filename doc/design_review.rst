@@ -1,0 +1,257 @@
+=====================================
+Taupo-A2A design review
+=====================================
+
+The plan was reviewed before any design work, by working concrete cases through
+it step by step: area and pin counts against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the design's own
+hazards.
+Only faults that could be shown with a failing case were kept.
+DR-01 to DR-13 came from that review.
+DR-14 to DR-18 came from a second reading of the plan against the requirements,
+and DR-19 onwards from writing the specification against the RTL as built.
+Every fix below is in the specification.
+
+Testbench runs are named by their plusarg (+test=NAME).
+The two Murphi models are the message model and the pipeline model (make model).
+Layout runs are named by level and stage.
+
+Severity is serious when data, a link or the sign-off result would be lost, and
+moderate when the plan would fail a target or a check but no data is at risk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - DR-01
+     - serious
+     - After power-up with tck idle the 1687 start bits hold random values.
+       A partition whose bit is 1 runs March once core reset ends, overwrites
+       its banks, and whole columns drain as valid zero codewords.
+       Scan data left in the network, or a start in tap mode, does the same.
+     - BIST starts only on a synchronized rising edge of a start bit, seen by
+       a detector that core reset sets high.
+       Every 1687 output into the core is inactive while the TAP is in
+       Test-Logic-Reset.
+       BIST waits for an idle data path and clears the column table at its end.
+     - +test=random_tap_state; netlist simulation from an all-ones start state
+   * - DR-02
+     - serious
+     - Several sources send their first beat of a new collective to one
+       partition in the same cycle (destination-rotating order with one cycle of
+       skew).
+       Each miss allocates a slot, the 64 beats split across slots, no column
+       completes, and slots leak until the engine deadlocks.
+     - At most one allocation per partition and cycle.
+       Other misses on that ID take the same slot, and misses on other IDs retry.
+     - pipeline model; +test=same_cycle_miss
+   * - DR-03
+     - serious
+     - With the egress output register moving on a registered egress_ready, a
+       ready that falls and rises again repeats a beat, and one that rises and
+       falls loses a beat.
+     - The output register moves on the raw egress_ready behind a two-entry
+       skid, and only the prefetch credit uses a registered copy.
+     - +test=ready_toggle
+   * - DR-04
+     - moderate
+     - A round-robin bank choice that only skips the draining bank can pick a
+       bank whose four columns are live while another bank has a free column.
+       The new column then overlaps a live one or stalls.
+     - The bank is the next one in round-robin order that has a free column and
+       is not draining.
+       The slot keeps its column-in-bank index.
+     - pipeline model; +test=skew_wrap
+   * - DR-05
+     - serious
+     - core_rst_n alone hands a fresh set of credits to a partner that still
+       holds its old ones, which can overrun the FIFO.
+       A partition that leaves reset after the hub can drop a beat sent in the
+       first cycle after reset, and that pair then runs on one credit.
+     - core_rst_n is a link reset for both partners.
+       The engine ignores ingress valid until its first credit.
+       Parser credits start at zero and are loaded by the pops that each
+       partition sends after its own reset.
+     - message model; +test=resets
+   * - DR-06
+     - serious
+     - A late or repeated beat of a finished collective opens a slot that never
+       completes, and sixteen of them deadlock the partition.
+       A reuse of an ID while the old column of that ID is still open merges two
+       collectives.
+     - IDs advance by one per collective and source, and a source finishes a
+       collective before the next.
+       Each parser keeps the current ID and a 64-bit position mask, and drops
+       and counts a repeat or an unexpected ID.
+     - message model; +test=sequence_errors
+   * - DR-07
+     - serious
+     - A column marked complete when its last beat is granted is read by an idle
+       drain in the cycle that the last write reaches the single-port macro.
+       One of the two accesses is lost.
+     - The written mask is set at the grant, and the column becomes complete
+       only once the last write has been captured by the macro.
+     - pipeline model; +test=idle_drain
+   * - DR-08
+     - serious
+     - A lockup latch on each partition chain's scan out releases data at the
+       falling edge, so scan_out misses the 2.5 ns output budget in shift by the
+       latch's delay (0.1 ns at the pin, up to 0.6 ns for partition 7).
+     - Partition chains run pin to pin with no top flop and no latch.
+       Lockup latches stay where a chain changes clock tree branch within a
+       level.
+     - shift-mode timing at both levels in sign-off; scan shift simulation
+       through every chain
+   * - DR-09
+     - moderate
+     - With scan_en held by case analysis in every mode, the scan enable tree
+       across the 1,090 um stack is never timed, which sign-off rejects for an
+       inserted enable.
+     - In shift mode only scan_mode is held, so scan_en is timed against its
+       2.5 ns budget.
+       The tester leaves one shift period between scan_en falling and capture.
+     - shift-mode constraint and slack checks in sign-off
+   * - DR-10
+     - moderate
+     - The kit's macro simulation models OR each write into the old word and
+       start at X, so March fails all 96 macros on them.
+     - Our own behavioural model of each macro, in which a write replaces the
+       word, is used in every simulation and as the sign-off macro model.
+     - +test=bist on RTL and on the final netlist, with one run that injects a
+       stuck bit and must flag exactly that macro
+   * - DR-11
+     - serious
+     - If the top balances the partition clock pins against its own registers,
+       every egress output and pop return carries the partition's insertion
+       delay (200 to 300 ps) and misses by 20 to 85 ps.
+     - Each partition clock pin is driven early by the partition's own insertion
+       delay, read for each corner from its routed timing view.
+     - flat timing across the hierarchy at both corners; top timing in sign-off
+   * - DR-12
+     - moderate
+     - The top needs far more than its 30,000-cell estimate.
+       Eight-entry FIFOs alone give 17,408 flops, and the spine needs about
+       13,000 repeaters.
+     - FIFOs move to each link's band and are sized from the credit round trip.
+       The top is planned at about 24,000 synthesized cells plus about 14,000
+       repeaters and clock buffers.
+     - top synthesis and placement cell counts in the run table
+   * - DR-13
+     - moderate
+     - About 3,400 wires cross the 109 um strip beside the hub.
+       On M3 a 600 um hop takes about 800 ps and misses the cycle.
+     - The hub is a single register stage at mid-height, and the spine uses M5
+       and M7 in the strip (see also DR-17).
+     - top placement and routing timing; congestion map of the strip
+   * - DR-14
+     - serious
+     - The arbiter grants a write to a bank that holds a second live column.
+       The write reaches the macro a cycle or two after the grant, and the drain
+       of the other column, which starts as soon as that column is complete,
+       issues its first read to the same macro in the same cycle.
+     - The drain reserves its bank one cycle before its first read, and from
+       then the arbiter grants no write to that bank until the column's last
+       read.
+     - pipeline model (the variant without the reservation fails); +test=bank_collision
+   * - DR-15
+     - serious
+     - The engine returns its FIFO's credits straight after core reset.
+       A link partner that leaves its own reset a few cycles later misses those
+       pulses, never sends, and the link stays dead.
+     - The first credit is held back 64 cycles after core reset, and partners
+       must be counting credits by then.
+     - message model; +test=resets (partner leaving reset late within the hold-off)
+   * - DR-16
+     - serious
+     - After power-up the TAP can sit in a state from which the first TCK edge of
+       its own reset sequence passes Update-DR.
+       The random shift contents then raise a start bit before the TAP reaches
+       Test-Logic-Reset, and BIST starts in the middle of traffic.
+     - A core-domain arm flag, cleared by core reset, is set only after the
+       core has seen a synchronized Test-Logic-Reset indication.
+       An edge starts BIST only while the flag is set.
+     - +test=random_tap_state (TAP reset after power-up starts nothing)
+   * - DR-17
+     - serious
+     - The partitions own M1 to M6, so a parser-to-hub wire routed over them on
+       M7 has nowhere to change layer or take a repeater.
+       All parser-to-hub and broadcast wires stay in the strip, about 3,400
+       against about 3,970 tracks on M5 and M7, with the strip's own wiring
+       still to come.
+     - Each parser's output register drives its own half of the stack directly,
+       and the hub register only the other half.
+       That leaves about 2,240 wires beside the hub, and a near partition gets
+       its beats a cycle earlier.
+     - top placement and routing (strip congestion and spine timing)
+   * - DR-18
+     - serious
+     - Reset of one side of the register port's crossing alone leaves the other
+       side mid-handshake.
+       A core reset with the acknowledge high makes the core side perform the
+       still-raised request again, and a cfg reset lets a stale acknowledge
+       complete the next access, which is then never performed.
+     - Each reset is synchronized into the other domain, and both halves stay
+       cleared until both resets have ended.
+       An access during core reset waits and is performed once after it.
+     - +test=resets (each reset in every cycle of a transfer); +test=register_port
+   * - DR-19
+     - moderate
+     - The arm flag of DR-16 is cleared by every core reset.
+       If the TAP is reset while the core is still in reset and then leaves
+       Test-Logic-Reset, or is not reset again after a later core reset, a BIST
+       start from the TAP is ignored without any error.
+     - No change to the design, because arming on any earlier indication would
+       reopen DR-16.
+       The interface and the integration notes require a TAP reset that ends
+       after core reset ends before BIST is started from the TAP.
+     - +test=random_tap_state (start bits toggled after core reset without a
+       TAP reset start nothing)
+   * - DR-20
+     - moderate
+     - The throughput goal at 0.714 ns is 99.88% of one beat per cycle on every
+       link.
+       A drain that idles one cycle between columns delivers 64 beats in 65
+       cycles, 2.824 Tb/s, below the 2.865 Tb/s goal.
+     - The drain stages the next complete column, reserving its bank, while the
+       current one issues its 62nd read, and starts reading it right after the
+       current column's last read.
+     - +test=workload (FIGURE drain_tbps)
+   * - DR-21
+     - moderate
+     - Each partition's done and fail bits cross from core_clk into tck through
+       their own synchronizers.
+       A fail bit that changes with done can resolve one tck edge later, so a
+       Capture-DR can take done = 1 with a stale fail bit of 0 and pass a
+       failing macro.
+     - The core forces the fail bits to 0 while done is low, so they change at
+       the same edge as done.
+       done passes three synchronizer stages and each fail bit two, so a
+       captured done is never newer than the fail bits captured with it.
+     - +test=bist with an injected stuck bit, read through the 1687 network
+   * - DR-22
+     - moderate
+     - A partner that sends without a credit into a full FIFO has that beat
+       dropped without its position being recorded.
+       The link's collective then never completes at the parser, every later
+       beat of the link is dropped, and the open columns in all eight
+       partitions use up the slots until the engine stalls.
+     - None in the design.
+       The credit rule forbids the case, DROP_COUNT shows it, and core reset,
+       which is also the link reset, recovers.
+       The interface states the outcome.
+     - no run yet
+   * - DR-23
+     - moderate
+     - At NUM_BANKS = 2 the next column is allocated while the other bank still
+       drains, so it lands in the bank whose column drains next, and its writes
+       stop for that drain.
+       A partition then drains about 0.69 beat a cycle in the rated workload.
+     - None.
+       The design is built and signed off at NUM_BANKS = 4, which drains a beat
+       every cycle, and 2 banks are not rated.
+     - +test=workload at the default size
