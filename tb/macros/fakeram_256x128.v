@@ -1,0 +1,48 @@
+// Behavioural model of the kit's fakeram_256x128 macro, in which a write replaces the word
+module fakeram_256x128 (
+  output reg [127:0] rd_out,
+  input      [7:0]   addr_in,
+  input              we_in,
+  input      [127:0] wd_in,
+  input              clk,
+  input              ce_in
+);
+
+  reg [127:0] memory [0:255];
+  reg [127:0] stuck_mask;
+
+  // Random contents at start
+  integer word;
+  initial begin
+    for (word = 0; word < 256; word = word + 1) begin
+      memory[word] = {$urandom, $urandom, $urandom, $urandom};
+    end
+  end
+
+  // Stuck-at-1 on bit 5 of the instance named by +sram_stuck=NAME, matched
+  // against the end of its hierarchical path
+  string target;
+  string path;
+  initial begin
+    stuck_mask = '0;
+    path = $sformatf("%m");
+    if ($value$plusargs("sram_stuck=%s", target)) begin
+      if (target.len() > 0 && target.len() <= path.len()) begin
+        if (path.substr(path.len() - target.len(), path.len() - 1) == target) begin
+          stuck_mask[5] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Read the old word on every enabled access, hold when disabled
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in] | stuck_mask;
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule
