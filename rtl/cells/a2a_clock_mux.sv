@@ -1,0 +1,11 @@
+// Clock select at a domain root (select high takes clk1)
+module a2a_clock_mux (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic select,
+  output logic clk_out
+);
+
+  assign clk_out = select ? clk1 : clk0;
+
+endmodule

@@ -1,0 +1,131 @@
+// BIST sequencer: turns 1687 start bits into bist_start pulses and brings results back
+//
+// The start bits come from tck through synchronizers and act only on a
+// rising edge. Core reset sets each edge detector's history to one, so a bit
+// left high from power-up or from scan never starts a run, and an edge starts
+// one only after a Test-Logic-Reset has been seen since core reset. While the
+// TAP sits in Test-Logic-Reset every start bit reads as low.
+module a2a_bist_sequencer
+  import a2a_pkg::*;
+(
+  input  logic                    core_clk,
+  input  logic                    rst_n,
+
+  input  logic [NUM_RANKS-1:0]    partition_start,
+  input  logic                    start_all,
+  input  logic                    test_logic_reset,
+
+  output logic [NUM_RANKS-1:0]    bist_start,
+  input  logic [NUM_RANKS-1:0]    bist_done,
+  input  logic [NUM_RANKS*12-1:0] bist_fail,
+
+  output logic [NUM_RANKS-1:0]    done_report,
+  output logic [NUM_RANKS*12-1:0] fail_report,
+  output logic                    running_any
+);
+
+  // Start bits into core_clk
+  logic [NUM_RANKS:0] start_bits;
+  logic [NUM_RANKS:0] start_seen;
+  logic               reset_seen;
+
+  assign start_bits = {start_all, partition_start};
+
+  for (genvar k = 0; k <= NUM_RANKS; k++) begin : gen_start
+    a2a_synchronizer u_start_synchronizer (
+      .clk (core_clk),
+      .d   (start_bits[k]),
+      .q   (start_seen[k])
+    );
+  end
+
+  a2a_synchronizer u_reset_state_synchronizer (
+    .clk (core_clk),
+    .d   (test_logic_reset),
+    .q   (reset_seen)
+  );
+
+  // Edge detection
+  logic [NUM_RANKS:0]   start_level;
+  logic [NUM_RANKS:0]   start_history;
+  logic [NUM_RANKS:0]   start_edge;
+  logic                 armed;
+  logic [NUM_RANKS-1:0] start_request;
+
+  assign start_level = reset_seen ? '0 : start_seen;
+  assign start_edge = start_level & ~start_history;
+  assign start_request = armed ? start_edge[NUM_RANKS-1:0] | {NUM_RANKS{start_edge[NUM_RANKS]}} : '0;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      start_history <= '1;
+      armed <= 1'b0;
+    end else begin
+      start_history <= start_level;
+      armed <= armed | reset_seen;
+    end
+  end
+
+  // Start pulses
+  // Two stages each way, so the wires to the north end of the stack cross
+  // the strip in two hops.
+  logic [NUM_RANKS-1:0] start_pulse;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      start_pulse <= '0;
+      bist_start <= '0;
+    end else begin
+      start_pulse <= start_request;
+      bist_start <= start_pulse;
+    end
+  end
+
+  // Results
+  logic [NUM_RANKS-1:0]    done_relay;
+  logic [NUM_RANKS*12-1:0] fail_relay;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      done_relay <= '0;
+      fail_relay <= '0;
+      done_report <= '0;
+      fail_report <= '0;
+    end else begin
+      done_relay <= bist_done;
+      fail_relay <= bist_fail;
+      done_report <= done_relay;
+      for (int p = 0; p < NUM_RANKS; p++) begin
+        fail_report[12*p +: 12] <= done_relay[p] ? fail_relay[12*p +: 12] : 12'd0;
+      end
+    end
+  end
+
+  // Running flags
+  // A run counts as over only once done has been seen low after its start,
+  // because done from the previous run is still high for a few cycles.
+  logic [NUM_RANKS-1:0] running;
+  logic [NUM_RANKS-1:0] done_was_low;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      running <= '0;
+      done_was_low <= '0;
+    end else begin
+      for (int p = 0; p < NUM_RANKS; p++) begin
+        if (start_pulse[p]) begin
+          running[p] <= 1'b1;
+          done_was_low[p] <= 1'b0;
+        end else if (running[p]) begin
+          done_was_low[p] <= done_was_low[p] | !done_report[p];
+          if (done_was_low[p] && done_report[p]) begin
+            running[p] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  assign running_any = |running;
+
+endmodule
