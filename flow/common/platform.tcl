@@ -18,8 +18,10 @@ proc corner_libs {corner} {
   global lib_dir vt_flavours
   set libs {}
   foreach vt $vt_flavours {
-    foreach group {AO INVBUF OA SIMPLE} {
-      lappend libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]
+    # The kit ships a second SIMPLE_RVT_FF release (250407); take the 211120
+    # release everywhere so that every corner reads one set of cells.
+    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      lappend libs $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${release}.lib.gz
     }
     lappend libs {*}[glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
   }
