@@ -1,0 +1,63 @@
+# Power grid: rails and M5 in the strip, M7 over everything, M8 and M9 from the bumps
+
+set stage_input 4_partitions.odb
+source [file join [file dirname [info script]] open.tcl]
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Top grid
+define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width $strap_m5_width -spacing [expr {$strap_m5_pitch / 2 - $strap_m5_width}] \
+  -pitch $strap_m5_pitch -offset 2.0
+add_pdn_stripe -grid top -layer M7 -width $strap_m7_width -spacing [expr {$strap_m7_pitch / 2 - $strap_m7_width}] \
+  -pitch $strap_m7_pitch -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width $strap_m8_width -spacing [expr {$strap_m8_pitch / 2 - $strap_m8_width}] \
+  -pitch $strap_m8_pitch -offset [expr {$strap_m8_pitch - $strap_m8_width / 2}]
+# One M9 strap of each rail runs under every column of bumps
+add_pdn_stripe -grid top -layer M9 -width $strap_m9_width -spacing [expr {$bump_pitch / 2 - $strap_m9_width}] \
+  -pitch $bump_pitch -offset [expr {$bump_pitch / 2 - $strap_m9_width / 2}]
+
+# Cut pitches above M6 keep the via arrays inside the V6, V7 and V8 spacing rules
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# The top's M7 lands on each partition's M6 straps
+define_pdn_grid -name partitions -macro -cells a2a_partition -voltage_domains CORE -grid_over_boundary
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Bumps as supply sources: one on every M9 strap each bump pitch, VSS half a pitch
+# above VDD, so that each rail's bumps stand 50 um apart
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set die_top [expr {double([[$block getDieArea] yMax]) / $dbu}]
+foreach {net_name start volts} [list VDD [expr {$bump_pitch / 2}] 0.7 VSS $bump_pitch 0.0] {
+  set strap_x {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend strap_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      }
+    }
+  }
+  set sources [open $build/$net_name.vsrc w]
+  foreach x [lsort -real -unique $strap_x] {
+    for {set y $start} {$y < $die_top} {set y [expr {$y + $bump_pitch}]} {
+      puts $sources [format "%.3f, %.3f, %.1f, %.2f" $x $y $strap_m9_width $volts]
+    }
+  }
+  close $sources
+}
+
+write_db $build/5_grid.odb

@@ -1,0 +1,31 @@
+# Partition column geometry, found from the partition's abstract
+
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set partition_master [[ord::get_db] findMaster a2a_partition]
+set partition_width [expr {double([$partition_master getWidth]) / $dbu}]
+set partition_height [expr {double([$partition_master getHeight]) / $dbu}]
+
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-9) * $grid}]
+}
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-9) * $grid}]
+}
+
+# Partition origins sit on 0.192 um in y and 0.576 um in x, the common pitch of
+# the M4/M6 and M3/M5/M7 tracks, so that the partition's pins stay on the top's tracks.
+set partition_pitch [snap_up [expr {$partition_height + $channel}] 0.192]
+set stack_height [expr {7 * $partition_pitch + $partition_height}]
+
+# Die at 3:1 on the 8.64 um grid (rows and both track pitches)
+set die_height [snap_up [expr {$stack_height + 16.0}] 8.64]
+set die_width [snap_up [expr {$die_height / 3.0}] 1.728]
+set stack_bottom [snap_down [expr {($die_height - $stack_height) / 2.0}] 0.192]
+
+# East edges one buffer column inside the die
+set stack_left [snap_down [expr {$die_width - $east_column - $partition_width}] 0.576]
+
+proc partition_origin {index} {
+  global stack_left stack_bottom partition_pitch
+  return [list $stack_left [expr {$stack_bottom + $index * $partition_pitch}]]
+}
