@@ -39,7 +39,7 @@ moderate when the plan would fail a target or a check but no data is at risk.
        Every 1687 output into the core is inactive while the TAP is in
        Test-Logic-Reset.
        BIST waits for an idle data path and clears the column table at its end.
-     - +test=random_tap_state; netlist simulation from an all-ones start state
+     - +test=random_tap_state, netlist simulation from an all-ones start state
    * - DR-02
      - serious
      - Several sources send their first beat of a new collective to one
@@ -49,7 +49,7 @@ moderate when the plan would fail a target or a check but no data is at risk.
        completes, and slots leak until the engine deadlocks.
      - At most one allocation per partition and cycle.
        Other misses on that ID take the same slot, and misses on other IDs retry.
-     - pipeline model; +test=same_cycle_miss
+     - pipeline model, +test=same_cycle_miss
    * - DR-03
      - serious
      - With the egress output register moving on a registered egress_ready, a
@@ -66,7 +66,8 @@ moderate when the plan would fail a target or a check but no data is at risk.
      - The bank is the next one in round-robin order that has a free column and
        is not draining.
        The slot keeps its column-in-bank index.
-     - pipeline model; +test=skew_wrap
+     - pipeline model (the variant that only skips the draining bank stalls
+       but breaks nothing), +test=skew_wrap
    * - DR-05
      - serious
      - core_rst_n alone hands a fresh set of credits to a partner that still
@@ -77,7 +78,7 @@ moderate when the plan would fail a target or a check but no data is at risk.
        The engine ignores ingress valid until its first credit.
        Parser credits start at zero and are loaded by the pops that each
        partition sends after its own reset.
-     - message model; +test=resets
+     - message model, +test=resets
    * - DR-06
      - serious
      - A late or repeated beat of a finished collective opens a slot that never
@@ -88,7 +89,7 @@ moderate when the plan would fail a target or a check but no data is at risk.
        collective before the next.
        Each parser keeps the current ID and a 64-bit position mask, and drops
        and counts a repeat or an unexpected ID.
-     - message model; +test=sequence_errors
+     - message model, +test=sequence_errors
    * - DR-07
      - serious
      - A column marked complete when its last beat is granted is read by an idle
@@ -96,7 +97,8 @@ moderate when the plan would fail a target or a check but no data is at risk.
        One of the two accesses is lost.
      - The written mask is set at the grant, and the column becomes complete
        only once the last write has been captured by the macro.
-     - pipeline model; +test=idle_drain
+     - pipeline model (completion at the grant alone passes there, by one
+       cycle, because of the DR-14 reservation), +test=idle_drain
    * - DR-08
      - serious
      - A lockup latch on each partition chain's scan out releases data at the
@@ -105,7 +107,7 @@ moderate when the plan would fail a target or a check but no data is at risk.
      - Partition chains run pin to pin with no top flop and no latch.
        Lockup latches stay where a chain changes clock tree branch within a
        level.
-     - shift-mode timing at both levels in sign-off; scan shift simulation
+     - shift-mode timing at both levels in sign-off, scan shift simulation
        through every chain
    * - DR-09
      - moderate
@@ -131,7 +133,7 @@ moderate when the plan would fail a target or a check but no data is at risk.
        delay (200 to 300 ps) and misses by 20 to 85 ps.
      - Each partition clock pin is driven early by the partition's own insertion
        delay, read for each corner from its routed timing view.
-     - flat timing across the hierarchy at both corners; top timing in sign-off
+     - flat timing across the hierarchy at both corners, top timing in sign-off
    * - DR-12
      - moderate
      - The top needs far more than its 30,000-cell estimate.
@@ -147,17 +149,18 @@ moderate when the plan would fail a target or a check but no data is at risk.
        On M3 a 600 um hop takes about 800 ps and misses the cycle.
      - The hub is a single register stage at mid-height, and the spine uses M5
        and M7 in the strip (see also DR-17).
-     - top placement and routing timing; congestion map of the strip
+     - top placement and routing timing, congestion map of the strip
    * - DR-14
      - serious
      - The arbiter grants a write to a bank that holds a second live column.
        The write reaches the macro a cycle or two after the grant, and the drain
        of the other column, which starts as soon as that column is complete,
-       issues its first read to the same macro in the same cycle.
+       starts its first read on the same macro in the same cycle.
      - The drain reserves its bank one cycle before its first read, and from
        then the arbiter grants no write to that bank until the column's last
        read.
-     - pipeline model (the variant without the reservation fails); +test=bank_collision
+     - pipeline model (the variant without the reservation fails),
+       +test=bank_collision
    * - DR-15
      - serious
      - The engine returns its FIFO's credits straight after core reset.
@@ -165,7 +168,7 @@ moderate when the plan would fail a target or a check but no data is at risk.
        pulses, never sends, and the link stays dead.
      - The first credit is held back 64 cycles after core reset, and partners
        must be counting credits by then.
-     - message model; +test=resets (partner leaving reset late within the hold-off)
+     - message model, +test=resets (partner leaving reset late within the hold-off)
    * - DR-16
      - serious
      - After power-up the TAP can sit in a state from which the first TCK edge of
@@ -198,7 +201,7 @@ moderate when the plan would fail a target or a check but no data is at risk.
      - Each reset is synchronized into the other domain, and both halves stay
        cleared until both resets have ended.
        An access during core reset waits and is performed once after it.
-     - +test=resets (each reset in every cycle of a transfer); +test=register_port
+     - +test=resets (each reset in every cycle of a transfer), +test=register_port
    * - DR-19
      - moderate
      - The arm flag of DR-16 is cleared by every core reset.
@@ -218,7 +221,7 @@ moderate when the plan would fail a target or a check but no data is at risk.
        A drain that idles one cycle between columns delivers 64 beats in 65
        cycles, 2.824 Tb/s, below the 2.865 Tb/s goal.
      - The drain stages the next complete column, reserving its bank, while the
-       current one issues its 62nd read, and starts reading it right after the
+       current one makes its 62nd read, and starts reading it right after the
        current column's last read.
      - +test=workload (FIGURE drain_tbps)
    * - DR-21
@@ -255,3 +258,37 @@ moderate when the plan would fail a target or a check but no data is at risk.
        The design is built and signed off at NUM_BANKS = 4, which drains a beat
        every cycle, and 2 banks are not rated.
      - +test=workload at the default size
+   * - DR-24
+     - serious
+     - A partition that leaves reset before its parser, or before the hub's pop
+       return register, sends its two pops per source into logic that is still
+       in reset.
+       The pops are lost, the pair runs on one credit, and with both lost it
+       deadlocks.
+       Reset skew in this direction is not harmless, as first assumed.
+     - Every branch of the registered reset tree is released at the same edge,
+       and a partition's pops leave a cycle after that edge.
+     - message model (variant partition_release_first fails), +test=resets
+   * - DR-25
+     - moderate
+     - The sequence check takes the ID of the first beat after reset.
+       If that beat is bad (late, early or repeated from before the reset), the
+       link drops every good beat until the next core reset.
+     - None, because the engine can't tell a bad first beat from a good one.
+       Partners reset with the engine, so the case is a partner fault, and
+       DROP_COUNT shows it.
+     - no run yet
+   * - DR-26
+     - moderate
+     - The spine hops were planned at 0.42 to 0.55 ps per um.
+       At first placement the broadcast nets took 0.9 to 1.2 ps per um, because
+       the hub is the last of five sinks and repair taps a partition pin every
+       other repeater (link 0, 404 um, 475 ps).
+       A 600 um hop at that rate does not fit a cycle, and the partition's
+       543 ps spine budget assumed the planned rate.
+     - Open.
+       The placed top meets timing on its hops today (+78 ps parser to hub),
+       and the partition's spine pins now go straight into pin registers.
+       Routed timing decides whether the hop lengths or the spine budget must
+       change.
+     - top placement and routing timing, flat timing across the hierarchy

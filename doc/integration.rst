@@ -5,8 +5,8 @@ Taupo-A2A integration notes
 The engine is one hard block, a2a_engine, of about 363 x 1,090 um, with eight
 copies of the hardened partition a2a_partition inside.
 The switch places four engines, one for each group of eight ranks.
-These notes are a first version, written from the plan and the specification
-before the first routed layout.
+These notes are a first version, written from the specification before the
+first routed layout.
 The figures in them are planned figures until the run table in runs/ gives
 measured ones.
 
@@ -23,7 +23,7 @@ tck       20 ns     south         TAP and 1687 network only
 
 The three clocks are asynchronous to one another, and the engine needs no
 phase relation between them.
-Timing is closed with 21 ps setup and 8 ps hold uncertainty on every clock.
+Timing is constrained with 21 ps setup and 8 ps hold uncertainty on every clock.
 Every clock must run during every reset.
 
 Inside the engine core_clk is a balanced tree from the middle of the west edge.
@@ -53,15 +53,19 @@ What the chip must provide
   core_rst_n is released.
   A partner may send only with a credit and must keep the sequence rules of
   the interface document (section Ingress link).
-  One beat sent without a credit can stop its link until the next core reset.
+  Its first beat after reset must belong to the collective that it means to
+  send, because that beat sets the link's current ID.
+  One beat sent without a credit, or a bad first beat, stops its link until the
+  next core reset.
 * A TAP reset after power-up, and again after every core reset, that ends after
   core reset has ended, before BIST is started from the TAP.
   A start without it is ignored.
 * A register host that waits for reg_ack before its next request, and that
   makes no request in the first two cfg_clk cycles after cfg_rst_n is released.
 * cfg_clk and tck held low during scan shift and capture, when core_clk clocks
-  their domains, and one shift period between scan_en falling and the capture
-  pulse.
+  their domains, and stopped whenever scan_mode changes, because the scan-mode
+  clock muxes are gates and can glitch.
+* One shift period between scan_en falling and the capture pulse.
 * The manufacturer field of the IDCODE (bits 11 to 1, now 0), if the chip's
   boundary-scan description needs one.
 
@@ -107,10 +111,12 @@ Power
 The engine has one supply, VDD, and ground, VSS.
 It uses M1 to M7 for signals and M7 to M9 for its power mesh, so no chip signal
 may cross it.
-The mesh is fed from bumps on M9 at 50 um pitch over the whole block, about
-7 x 21 = 147 sites, and it meets each partition's M6 straps.
+The mesh is fed from bumps on the M9 straps, 50 um apart on each rail, in a
+checkerboard with VSS offset from VDD by 25 um in both directions (about 150 per
+rail), and it meets each partition's M6 straps.
+The bump positions follow the strap offset and pitch of the engine's grid.
 
-The static IR drop limit of 3% per rail is shared out.
+The static IR drop limit of 3% per rail is split between the levels.
 The partition may drop 1.0% and the engine's grid, from the bumps down to the
 partition pins, 2.0%.
 The chip's package and bumps must hold their own drop outside that 3%.
@@ -147,6 +153,6 @@ scan_in and scan_out (see the interface document, section Scan ports).
 The stitching step writes the chain order for the tester.
 BIST on all 96 macros is run from the TAP through the 1687 network, as in the
 example of the interface document.
-A run takes 2,564 core cycles (1.83 us) in an idle engine.
+A run takes 2,566 core cycles (1.83 us) in an idle engine.
 During traffic it first waits for the open columns to complete and drain, so
 the link partners must finish the collectives they have started.

@@ -102,6 +102,13 @@ A beat with ID 18 that arrives before that is dropped, and so is a second copy
 of any position of ID 17.
 Both return their credit.
 
+The check trusts the first beat after core reset.
+If that beat is bad, its ID becomes the current one, and the link drops every
+good beat until the next core reset.
+A beat that arrives 128 or more collectives late carries a live ID again and
+can't be told from a good one.
+Both are partner faults.
+
 A beat dropped at a full FIFO leaves its position unfilled.
 The link's collective then never completes, and every later beat on that link is
 dropped and counted until core reset, while the partitions' columns of that
@@ -175,9 +182,10 @@ Offset      Name               Access  Reset        Fields
 
 RC means that a read returns the count and that a write of any value clears it.
 The counters saturate at 0xFFFF.
-An event reaches its counter three core cycles after the beat that caused it (a
-drop is counted from the parser's input register, an ECC event from the cycle
-of the beat's ECC pulse).
+Events from band p pass p + 1 relay registers, so a drop on link p reaches its
+counter p + 3 core cycles after the beat was in the parser's input register.
+A read returns the registers as they stand one core cycle after the core
+performs the access.
 Unused bits read 0.
 
 ==========  =====================================================================================================
@@ -278,7 +286,7 @@ The start and the new done each cross two clock domains, so a Capture-DR soon
 after a start can still see the previous run's done and fail bits.
 Leave at least 5 tck cycles between the Update-DR that starts a run and the
 first Capture-DR, and then poll done.
-A run takes 2,564 core cycles (1.83 us, about 92 tck cycles) in an idle
+A run takes 2,566 core cycles (1.83 us, about 92 tck cycles) in an idle
 partition, and longer in traffic (see Requests that meet).
 
 Example, BIST on every macro:
@@ -395,7 +403,7 @@ every case.
 Case                                                  Outcome
 ====================================================  =========================================================================================
 several sources miss on one new ID in one cycle       one slot is opened, and every beat of that ID joins it in that cycle
-misses on two new IDs in one partition and cycle      the ID of the lowest-numbered source is allocated, the others retry in the next cycle
+misses on two new IDs in one partition and cycle      the ID of the lowest-numbered source is allocated, the others retry two cycles later
 several beats target one bank in one cycle            round-robin grant from the source after the last one granted, the others retry
 a beat whose column is in a bank that is draining     waits in its input buffer until the drain's last read of that column
 a new column while a bank is draining                 never allocated in a bank that the drain has reserved
@@ -403,7 +411,7 @@ a write granted before a drain reserves its bank      reaches the bank before th
 two columns complete in one cycle                     drained in slot order (consecutive collectives of one partition never complete together)
 a slot freed in the cycle of a lookup                 the lookup can't hit it, and it can be allocated from the next cycle
 register write to a counter in the cycle of an event  the counter clears and then counts the event, so it reads 1
-register read of a counter in the cycle of an event   returns the value before the event
+register read of a counter near an event              free, the event may or may not be included
 event on a counter at 0xFFFF                          the counter stays at 0xFFFF
 reg_req while an access is pending                    ignored
 register access while the core is in reset            waits, is performed once after core reset ends, then reg_ack

@@ -68,6 +68,9 @@ source field.
 Because of the sequence check the partitions only ever see first copies of
 beats of live collectives, and an ID comes back only 128 collectives later,
 far beyond the 16 column slots of a partition.
+The check trusts the first beat after reset.
+If that beat is bad, its ID becomes the current one, and the link drops every
+good beat until the next core reset.
 
 Note what a beat sent without a credit does.
 If it finds the FIFO full it is dropped and counted, but the sequence state is
@@ -114,16 +117,22 @@ passes the hub's return register first.
 Partition
 ---------
 
-The partition keeps two input buffer entries for each source, filled in turn
-from the spine and retired in order.
-An entry holds a beat, its header and, once resolved, its column slot.
-Only the head entry of a source is looked up.
+Every spine input except the unused header bits goes straight into a plain
+flop at the pin, so the top's wire gets the whole of its budget.
+From these pin registers the partition fills two input buffer entries for each
+source, in turn, and retires them in order.
+On the way in it computes the four Hsiao check bytes of the beat and compares
+its ID with the 16 slot IDs, so an entry holds the 288-bit bank word, the chunk
+beat, the ID and a 16-bit vector of the slots that match that ID.
+The entry registers are loaded through clock gates.
+Only the head entry of a source is looked up, and the lookup only masks its
+match vector with the slots that are open and not complete.
 
 The column allocator keeps 4 x NUM_BANKS = 16 column slots in flops.
 Slot k is column k mod 4 of bank k / 4, so a column never spans banks.
 A slot holds open and complete flags, the collective ID and a 6-bit count of
 its writes.
-The plan's 64-bit written mask is not needed, because the sequence check lets
+A 64-bit written mask is not needed, because the sequence check lets
 each of the 64 positions arrive exactly once, and the count wraps to 0 on the
 64th write.
 The bank address of a beat is column x 64 + source x 8 + chunk beat, where the
@@ -138,8 +147,8 @@ The macros sit behind the wrappers a2a_sram_256x128 and a2a_sram_256x32.
 The write arbiter of each bank grants one beat per cycle, round-robin over the
 sources whose resolved head targets that bank, starting after the last source
 it granted.
-The granted beat crosses to the bank's input register through the crossbar and
-the ECC encoder in the next cycle.
+The granted word crosses to the bank's input register through the crossbar in
+the next cycle.
 The same bank input registers carry the drain's reads and the BIST operations.
 Their multiplexers sit on the D side, so the paths from the registers to the
 macros carry no logic.
@@ -192,8 +201,8 @@ credit.
 A pop and a beat sent to the same destination in one cycle leave the count
 unchanged.
 
-The loop from a parser through a partition and back takes about seven cycles
-(a cycle more for a far partition), so one pair sustains about 0.25 to 0.29 beat
+The loop from a parser through a partition and back takes about eight cycles
+(a cycle more for a far partition), so one pair sustains about 0.22 to 0.25 beat
 a cycle.
 This is why the rated throughput needs traffic that spreads a source's
 consecutive beats over destinations (see Throughput).
@@ -209,7 +218,11 @@ The allocator opens at most one slot per cycle, for the lowest-numbered source
 that missed.
 Every other source that missed on the same ID in that cycle joins the same slot
 in the same cycle.
-Misses on other IDs retry in the next cycle.
+A new slot reaches the match vectors of the waiting entries one cycle after it
+is opened, so a head with the new ID still misses in that cycle, and the
+allocator opens no slot then.
+That head joins the slot a cycle later, and misses on other IDs retry two
+cycles after an allocation.
 Without this rule, several sources that start a new collective in the same
 cycle would each open a slot, the 64 beats would split across slots and none
 would complete.
@@ -230,7 +243,7 @@ request has a live slot.
 A head that loses its slot is looked up again, which legal traffic never needs,
 since a slot can't complete without all its beats.
 
-The write count is incremented as the beat leaves the crossbar, and the column
+The write count is incremented as the word leaves the crossbar, and the column
 becomes complete at the edge at which the macro captures its 64th write.
 The drain therefore never reads a word in the cycle that it is written.
 
@@ -265,7 +278,7 @@ before the first read does.
 The reservation ends after the last read, and a write granted in the next cycle
 reaches the macro two cycles after that read.
 
-The next column is staged while the current one issues its 62nd read (position
+The next column is staged while the current one makes its 62nd read (position
 62), and its first read follows the current column's last read directly.
 If both columns are in the same bank the reservation simply stays on.
 In the destination-rotating workload every column completes 64 cycles after the
@@ -274,7 +287,7 @@ one before, so the drain runs without a bubble.
 For a single column on an idle drain, counting from the cycle G of its last
 grant: the column completes at the end of G + 2, is queued at the end of G + 3,
 staged at the end of G + 4, its bank is reserved in G + 5 and its first read
-issues in G + 6.
+is made in G + 6.
 
 Every read takes one of the drain's 5 egress credits, and a credit comes back
 when the beat enters the output skid.
@@ -286,7 +299,8 @@ partition's own rank.
 Error correction
 ================
 
-Each 64-bit word is protected by its own Hsiao SEC-DED (72,64) code.
+Each 64-bit word is protected by its own Hsiao SEC-DED (72,64) code, encoded
+as the beat enters the input buffer.
 Data bit j (0 to 55) has the j-th weight-3 column in ascending numeric order,
 data bits 56 to 63 have the eight rotations of 8'h1F (weight 5), and check bit
 i has the column 1 << i.
@@ -319,7 +333,7 @@ The drain's credits depend only on registered state, so egress_ready never
 reaches the drain in the same cycle.
 
 The depth follows from the read pipeline.
-A read issued in cycle 0 returns its credit at the end of cycle 4, usable in
+A read made in cycle 0 returns its credit at the end of cycle 4, usable in
 cycle 5, so five reads are in flight at one beat a cycle.
 Four entries would leave a bubble every fifth cycle.
 
@@ -352,8 +366,8 @@ drain.
 A partition then drains about 0.69 beat a cycle in simulation.
 
 Chunk-major orders, in which a source sends its eight beats for one destination
-back to back, are limited by the two pair credits to about 0.29 beat a cycle per
-source.
+back to back, are limited by the two pair credits to about a quarter of a beat a
+cycle per source.
 The bench reports them, but they are not a target.
 
 Pipeline and latency
@@ -362,33 +376,35 @@ Pipeline and latency
 Ingress latency counts core_clk cycles from the cycle in which a beat is at the
 west pins (cycle 0) to the cycle in which the bank input register presents its
 write to the macro, which captures it at the end of that cycle.
-Egress latency counts from the cycle in which the drain issues the read of a
+Egress latency counts from the cycle in which the drain starts the read of a
 beat (the pop, cycle 0) to the cycle in which the beat is at the east pins.
 Both are measured with no contention (an idle engine, egress_ready high).
 The specification's limits are 9 ingress cycles and 7 egress cycles.
 
-=====  =========================================================  =============================================================
-Cycle  Ingress (far partition)                                    Egress
-=====  =========================================================  =============================================================
-0      beat at the west pins                                      read issued, address into the bank input register
-1      parser input register, sequence check                      macro access
-2      parser output register (near partitions capture the beat)  read data through the bank select into the read data register
-3      hub register (the far partition captures the beat)         ECC syndrome registered with the data
-4      column lookup or allocation                                correction into the output register
-5      bank grant, pop registered                                 beat at the east pins, ECC event pulse
-6      crossbar and ECC encode into the bank input register
-7      macro captures the write
-=====  =========================================================  =============================================================
+=====  ==================================================  ==================================================
+Cycle  Ingress (far partition)                             Egress
+=====  ==================================================  ==================================================
+0      beat at the west pins                               read starts, address into the bank input register
+1      parser input register, sequence check               macro access
+2      parser output register, drives the near partitions  bank select into the read data register
+3      hub register, drives the far partitions             ECC syndrome and correction into the beat register
+4      pin registers, written into an input buffer entry   egress buffer or skid into the output register
+5      column lookup or allocation                         beat at the east pins, ECC event pulse
+6      bank grant
+7      crossbar into the bank input register
+8      macro captures the write
+=====  ==================================================  ==================================================
 
 A beat for a near partition skips the hub register and is written one cycle
-earlier, in cycle 6.
-The far path takes 7 cycles against the limit of 9, and the egress path 5
+earlier, in cycle 7.
+The far path takes 8 cycles against the limit of 9, and the egress path 5
 against 7.
 A beat that waits in the parser's FIFO adds one cycle for each cycle it waits.
+The project's latency check measures both in the simulator without contention.
 
-The RTL is a cycle shorter on each side than the plan's table.
-The lookup reads the entry register in the cycle after the spine capture, and
-the bank is selected in front of a single read data register instead of a cycle
+The partition's pin registers cost a cycle that the first plan did not have,
+and the read side saves one.
+The bank is selected in front of a single read data register instead of a cycle
 after per-bank registers, which saves about 860 flops.
 That read path is the macro's 218 ps clock to output plus a 4:1 AND-OR.
 
@@ -406,8 +422,7 @@ The cfg half then pulses reg_ack, drops the request, and the core half drops the
 acknowledge.
 Address, write data and read data are held stable while their request or
 acknowledge is high and are sampled under it.
-reg_ack comes in the 5th or 6th cfg_clk cycle after reg_req, depending on the
-clock phase.
+Drop and ECC events reach the counters through two relay registers.
 
 Each half sees the other's reset through a synchronizer and keeps its half of
 the handshake cleared while the other is in reset.
@@ -418,9 +433,6 @@ previous acknowledge low.
 An access that is outstanding when core reset arrives, or that is made while the
 core is in reset, therefore waits and is performed once after core reset ends.
 An access outstanding at cfg reset is abandoned without reg_ack.
-
-Drop and ECC events pass two relay registers before the counters, so a drop is
-counted three cycles after the beat was in the parser's input register.
 
 Test
 ====
@@ -446,7 +458,13 @@ clock mux at each domain's root, so every scan flop shifts on the core tree.
 Clock gates are the kit's ICG cells behind the a2a_clock_gate wrapper, with
 scan_en on their test enable.
 The top has 48 of them, one per FIFO entry and output register in each parser
-and one per link in the hub.
+and one per link in the hub, and the partition gates its 16 input buffer entries
+and 5 egress buffer entries.
+Each scan-mode clock mux is built from two fixed kit cells (an inverter and an
+AO22), so that case analysis on scan_mode can cut the core_clk arc in the
+functional modes.
+Like any gate mux it can glitch, so scan_mode may change only while cfg_clk and
+tck are stopped.
 In scan_mode the macros' chip enables are held off.
 
 BIST
@@ -457,7 +475,7 @@ up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0).
 Backgrounds are solid, all 288 bits of a bank word holding the same value.
 That is 10 x 256 = 2,560 operations, one a cycle through the D-side multiplexer
 of the bank input registers.
-Each read is compared two cycles after it was issued, directly on the macro
+Each read is compared two cycles after it was made, directly on the macro
 outputs, and each macro has a sticky fail bit.
 The fail bit of a macro is at index bank x 3 + 0 for its low data macro, + 1 for
 its high data macro and + 2 for its check macro.
@@ -468,14 +486,14 @@ A run goes like this:
    and bist_fail at the end of that cycle and holds the allocator.
 #. The run waits until no slot is open, that is, until every open column has
    completed and drained.
-#. The 2,560 operations run, then 2 cycles for the last compare.
+#. The 2,560 operations run, then 4 cycles for the last compare.
 #. bist_done rises, and in the same cycle the column table, counts and
    completion queue are cleared, because March has overwritten the banks.
    Allocation resumes in the next cycle.
 
-From an idle partition bist_done rises 2,564 cycles (1.83 us) after bist_start.
+From an idle partition bist_done rises 2,566 cycles (1.83 us) after bist_start.
 In traffic the run first waits for the open columns, which took 2,640 to 3,300
-cycles in scratch runs.
+cycles in simulation.
 While the allocator is held, beats of new collectives wait in the input buffers
 and their pops stop.
 If an open column never completes, because a source stops in the middle of a
@@ -489,7 +507,8 @@ On an enabled clock edge rd_out takes the old word and a write replaces the
 word, rd_out holds while ce_in is low, and the contents start random.
 The plusarg +sram_stuck=NAME makes bit 5 of every word read by the instance
 whose hierarchical name ends in NAME read as 1, for example
-+sram_stuck=u_partition3.u_bank1.u_check.u_macro.
++sram_stuck=u_partition3.gen_bank[1].u_bank.u_check.u_macro
+for the check macro of bank 1 in partition 3.
 Every simulation uses these models.
 
 TAP and 1687 network
@@ -581,8 +600,8 @@ The partition has func, shift, capture and bist.
 In shift and capture the clock muxes select core_clk, so cfg_clk and tck are not
 created, and the tester holds those two pins low.
 No clock is created on a mux output.
-The plan would also hold the SRAM inputs on the data path side and the 1687
-outputs at their reset values in func.
+Ideally func would also hold the SRAM inputs on the data path side and the
+1687 outputs at their reset values.
 Those are inner pins whose names settle only after synthesis, so func leaves
 them live and times a superset of its paths, which bist and tap time anyway.
 
@@ -693,12 +712,12 @@ Macro    Count  Size (um)     Area (um2)
 At 63% utilization (cells, taps and macros over the core, as the placer
 reports it) the partition has 0.63 x 31,250 - 12,640 = 7,050 um2 for cells.
 The estimate is 38,000 cells, which asks for 0.19 um2 a cell on average.
-A first synthesis of the partition RTL at the slow corner gave 34,345 cells
-(8,704 flops) in 4,899 um2, which is 56% with the macros before taps, repair
-buffers and hold buffers are added.
+At first placement the partition had 36,255 synthesized cells (11,687 flops,
+most of them the spine pin registers and the input buffer entries) and a
+utilization of 65.3%, inside the 63% +- 3 that the floorplan check allows.
 
 The macros stand in one row along the north edge, in R0 and MY orientation, in
-pairs that face a shared pin channel (the macro pins are on one short side, on
+pairs that face a common pin channel (the macro pins are on one short side, on
 M4).
 The row is 8 x 16.72 + 4 x 8.36 = 167.2 um of macros, which leaves 82.8 um of
 the 250 um for the six channels and the ends.
@@ -706,8 +725,8 @@ Since 6 x 15 um is more than that, not every channel can take the 15 um that a
 tapped row needs, and a channel narrower than that is kept free of cells.
 The logic band below the 84 um macros is about 41 um high.
 It follows the data from west to east: input buffers at the west edge, then
-allocator, arbiters and crossbar, then drain, ECC decoder and egress FIFO at the
-east edge.
+allocator, arbiters and crossbar, then drain, ECC decoder and egress buffer at
+the east edge.
 Control, test and clock pins sit on the south edge within 30 um of the west
 corner.
 The partition has no pin on the north edge.
@@ -726,8 +745,8 @@ That leaves a west strip of 363 - 250 - 4 = 109 um.
 
 The top was planned at about 24,000 synthesized cells, plus about 13,000 spine
 repeaters and 1,000 clock buffers from placement.
-A first synthesis of the top with the partitions as black boxes gave 36,740
-cells (17,863 flops).
+Synthesis of the top with the partitions as black boxes gives about 40,700
+cells (18,414 registers).
 About 7,600 of them are small inverters, because the library's flops have only
 an inverted output and synthesis keeps every register in its own polarity.
 
@@ -742,10 +761,21 @@ Beside the hub the strip carries the four far links into the hub and the hub's
 copies of the other four links, 8 x 276 = 2,208 wires (272 data and header bits
 and four valid bits each), plus 32 pop returns, about 2,240 in all.
 That is 56% of the tracks.
+A single hub register driving the whole stack, as first planned, would put about
+3,400 wires (85%) there, with the strip's own wiring still to come.
 The longest hop, from parser 0 to the hub or from the hub to partition 7, is
 under 600 um.
-At 0.42 to 0.55 ps per um with repeaters at the slow corner it takes at most
+We planned on 0.42 to 0.55 ps per um with repeaters at the slow corner, at most
 about 330 ps of the 714 ps cycle.
+At first placement the broadcast nets took 0.9 to 1.2 ps per um, because the
+hub is the last of five sinks and repair taps a partition pin every other
+repeater (link 0, 404 um, took 475 ps).
+The placed top still met timing on those hops, but a 600 um hop at that rate
+would not fit a cycle (see the design review, DR-26).
+
+Status between the south-end units and band p (BIST start, done and fail, ECC
+events, drop pulses and the released flags) passes p + 1 relay registers, one
+per band from band 0 up, each reset from its own band's reset register.
 
 ===========  ==================================================================================================
 Engine edge  Pins
@@ -785,11 +815,12 @@ Power
 
 The partitions use M1 to M6 for signals and carry their own grid up to M6
 straps.
-The top's mesh is on M7, M8 and M9, fed from bumps at 50 um pitch on M9, and
-meets each partition's M6 straps.
-Over the 363 x 1,090 um engine that is about 7 x 21 = 147 bump sites.
+The top's mesh is on M7, M8 and M9 and meets each partition's M6 straps.
+It is fed from bumps on the M9 straps, 50 um apart on each rail, in a
+checkerboard with VDD and VSS offset by 25 um in both directions.
+Over the 363 x 1,090 um engine that is about 150 bumps per rail.
 
-The static IR drop limit is 3% of the supply per rail, shared between the levels
+The static IR drop limit is 3% of the supply per rail, split between the levels
 because their drops add.
 The partition gets 1.0% and the top's grid, down to the partition pins, 2.0%.
 The top's grid carries the current of all eight partitions through the via
@@ -834,13 +865,90 @@ Protocol models
 ===============
 
 The collective protocol (credits, sequence check, allocation, free and reuse,
-drain order) was model-checked in Murphi before its RTL was written.
-One model covers the messages with two sources, two destinations, two slots per
-destination and three IDs.
-A second covers the partition pipeline cycle by cycle from lookup to free, with
-same-cycle misses, the grant-time check, the last write before the drain and the
-drain's bank reservation.
-make model runs both.
+drain order) is model-checked in Murphi at the smallest sizes at which requests
+collide.
+make model runs three checks with rumur, two threads and a limit of 300 s each,
+and make model-variants breaks one rule of the design at a time and requires a
+counterexample for each.
+
+The message model has two sources, two partitions with two slots each, and IDs
+that wrap at three.
+It covers the link credits, the sequence check, the pair credits loaded by pops
+after reset, the lookup of any set of heads in one step with one allocation that
+same-ID misses share, completion, drain in completion order, and free and reuse.
+A core reset clears every unit and then releases partners, parsers and
+partitions one at a time in every order that the design allows.
+A faulty partner can send one repeated, late (previous ID) or early (next ID)
+beat.
+The model asserts that no message reaches a unit that can't take it, that an
+open slot holds one ID, that every beat is written once into its own column,
+that columns drain in collective order with only their collective's beats, and
+that no reachable state is stuck.
+
+The pipeline model follows one partition cycle by cycle, with three sources and
+two banks of two columns, so four slots, and IDs that wrap at five.
+It covers the lookup with one allocation a cycle, the bank choice, the per-bank
+grant with its recheck, the grant and write registers, capture at the macro,
+completion at capture, the drain's reservation one cycle before its first read
+and of the next column's bank during the last read, and free and reallocation.
+It checks that no read and write reach one macro in a cycle, that no beat is
+captured twice or into a column of another ID, that no beat is read before its
+write is captured, that columns drain in order, and that no reachable state is
+stuck.
+
+=================  ======================  =========  =====  ==============
+Check              Settings                States     Time   Result
+=================  ======================  =========  =====  ==============
+message, reset     one core reset          4,076,560  135 s  no error found
+message, bad beat  one bad beat, no reset  4,057,911  127 s  no error found
+pipeline           as above                1,526,397  90 s   no error found
+=================  ======================  =========  =====  ==============
+
+Each variant below gives a counterexample.
+
+==========================  =========================================================================================  =============================
+Variant                     Counterexample                                                                             Rule of the design
+==========================  =========================================================================================  =============================
+partition_release_first     a partition's first pop reaches a parser still in reset, and the pair runs on one credit   release order, DR-24
+credits_before_partner      a link credit reaches a partner still in reset, and the link runs short                    credit hold-off, DR-15
+messages_allocate_per_miss  two sources miss on one new ID together and take two slots                                 one allocation a cycle, DR-02
+messages_ids_equal_slots    with as many IDs as slots, a source two collectives ahead writes into the old open column  more IDs than slots
+no_drain_reserve            a write granted just before the first read meets that read at the macro                    drain reservation, DR-14
+pipeline_allocate_per_miss  as in the message model, two open slots for one ID                                         one allocation a cycle, DR-02
+==========================  =========================================================================================  =============================
+
+Two rules gave no counterexample when broken alone.
+Completion at the grant instead of at capture (DR-07) passes while the drain
+reservation is in place, because the reservation cycle and the registered drain
+start delay the first read until after the last write is captured.
+The margin is one cycle, so we keep completion at capture.
+A bank choice that only skips the draining bank and then stalls (DR-04 without
+the overlap) breaks nothing and costs throughput only.
+
+Writing the models fixed these points of the specification:
+
+* No partition may leave reset before its parsers and the hub's pop return
+  register, or its first pops are lost.
+  The reset tree releases every branch at the same edge, and a partition's pops
+  leave a cycle after that.
+* Collective IDs must outnumber the slots of a partition (128 against 16), or
+  a source that runs ahead can hit an old open column of the same ID.
+* A bad beat sent as the very first beat after reset sets the parser's current
+  ID, and the link then drops every good beat until the next core reset.
+  The engine can't tell it from a good first beat, so it is a partner fault.
+  So is a beat 128 or more collectives late, which aliases a live ID.
+* Among misses in one cycle the lowest-numbered source allocates.
+  A source misses at most once per collective, so no source starves.
+* The model's grant recheck also refuses a beat whose cell is already written.
+  The RTL keeps a count instead of a written mask and relies on the parser's
+  sequence check, which lets each position of a collective through only once.
+
+The models leave out, to fit their limits: more than one beat per pair, a link
+FIFO deeper than one entry, bad beats from more than one source, a reset and a
+bad beat in the same run, the wire delay of credits and pops outside reset,
+input buffers of two entries, egress stalls, BIST and ECC.
+A stuck state is found, but a livelock in which units move while a column never
+completes is not, because rumur's liveness check ran past the limit.
 
 References
 ==========
