@@ -18,6 +18,7 @@
     "rtl/partition/a2a_partition.sv",
     "rtl/partition/a2a_write_arbiter.sv",
     "rtl/partition/a2a_write_path.sv",
+    "rtl/engine/a2a_band_relay.sv",
     "rtl/engine/a2a_bist_sequencer.sv",
     "rtl/engine/a2a_engine.sv",
     "rtl/engine/a2a_ijtag_network.sv",

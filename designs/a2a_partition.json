@@ -35,6 +35,7 @@
       "rtl/cells/a2a_clock_gate.sv",
       "rtl/cells/a2a_clock_mux.sv",
       "rtl/cells/a2a_synchronizer.sv",
+      "rtl/engine/a2a_band_relay.sv",
       "rtl/engine/a2a_bist_sequencer.sv",
       "rtl/engine/a2a_engine.sv",
       "rtl/engine/a2a_ijtag_network.sv",

@@ -67,36 +67,25 @@ module a2a_bist_sequencer
   end
 
   // Start pulses
-  // Two stages each way, so the wires to the north end of the stack cross
-  // the strip in two hops.
-  logic [NUM_RANKS-1:0] start_pulse;
-
+  // The band relays carry these to the partitions and bring done and fail
+  // back, one register per band each way.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      start_pulse <= '0;
       bist_start <= '0;
     end else begin
-      start_pulse <= start_request;
-      bist_start <= start_pulse;
+      bist_start <= start_request;
     end
   end
 
   // Results
-  logic [NUM_RANKS-1:0]    done_relay;
-  logic [NUM_RANKS*12-1:0] fail_relay;
-
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      done_relay <= '0;
-      fail_relay <= '0;
       done_report <= '0;
       fail_report <= '0;
     end else begin
-      done_relay <= bist_done;
-      fail_relay <= bist_fail;
-      done_report <= done_relay;
+      done_report <= bist_done;
       for (int p = 0; p < NUM_RANKS; p++) begin
-        fail_report[12*p +: 12] <= done_relay[p] ? fail_relay[12*p +: 12] : 12'd0;
+        fail_report[12*p +: 12] <= bist_done[p] ? bist_fail[12*p +: 12] : 12'd0;
       end
     end
   end
@@ -113,7 +102,7 @@ module a2a_bist_sequencer
       done_was_low <= '0;
     end else begin
       for (int p = 0; p < NUM_RANKS; p++) begin
-        if (start_pulse[p]) begin
+        if (bist_start[p]) begin
           running[p] <= 1'b1;
           done_was_low[p] <= 1'b0;
         end else if (running[p]) begin

@@ -581,6 +581,39 @@ module a2a_engine
   // Top chains are stitched at layout
   assign scan_out[TOP_CHAINS-1:0] = '0;
 
+  // Band relays
+  // Status of band p, from its partition and parser: released, dropped,
+  // uncorrected, corrected, fail[11:0], done.
+  localparam int STATUS_BITS = 17;
+
+  logic [NUM_RANKS-1:0]             sequencer_start;
+  logic [NUM_RANKS*STATUS_BITS-1:0] band_status;
+  logic [NUM_RANKS*STATUS_BITS-1:0] relayed_status;
+  logic [NUM_RANKS-1:0]             relayed_released;
+  logic [NUM_RANKS-1:0]             relayed_dropped;
+  logic [NUM_RANKS-1:0]             relayed_corrected;
+  logic [NUM_RANKS-1:0]             relayed_uncorrected;
+  logic [NUM_RANKS-1:0]             relayed_done;
+  logic [NUM_RANKS*12-1:0]          relayed_fail;
+
+  for (genvar p = 0; p < NUM_RANKS; p++) begin : gen_band_status
+    assign band_status[STATUS_BITS*p +: STATUS_BITS] = {link_released[p], link_dropped[p], ecc_uncorrected[p],
+                                                        ecc_corrected[p], bist_fail[12*p +: 12], bist_done[p]};
+    assign {relayed_released[p], relayed_dropped[p], relayed_uncorrected[p], relayed_corrected[p],
+            relayed_fail[12*p +: 12], relayed_done[p]} = relayed_status[STATUS_BITS*p +: STATUS_BITS];
+  end
+
+  a2a_band_relay #(
+    .STATUS_BITS (STATUS_BITS)
+  ) u_band_relay (
+    .core_clk   (core_clk),
+    .band_rst_n (band_rst_n),
+    .start_in   (sequencer_start),
+    .start_out  (bist_start),
+    .status_in  (band_status),
+    .status_out (relayed_status)
+  );
+
   // Test access
   logic                    bist_running;
   logic [NUM_RANKS-1:0]    bist_done_report;
@@ -593,9 +626,9 @@ module a2a_engine
     .tdo              (tdo),
     .core_clk         (core_clk),
     .rst_n            (bist_rst_n),
-    .bist_start       (bist_start),
-    .bist_done        (bist_done),
-    .bist_fail        (bist_fail),
+    .bist_start       (sequencer_start),
+    .bist_done        (relayed_done),
+    .bist_fail        (relayed_fail),
     .bist_running     (bist_running),
     .bist_done_report (bist_done_report),
     .bist_fail_report (bist_fail_report)
@@ -613,10 +646,10 @@ module a2a_engine
     .reg_wdata       (reg_wdata),
     .reg_ack         (reg_ack),
     .reg_rdata       (reg_rdata),
-    .link_released   (link_released),
-    .link_dropped    (link_dropped),
-    .ecc_corrected   (ecc_corrected),
-    .ecc_uncorrected (ecc_uncorrected),
+    .link_released   (relayed_released),
+    .link_dropped    (relayed_dropped),
+    .ecc_corrected   (relayed_corrected),
+    .ecc_uncorrected (relayed_uncorrected),
     .bist_running    (bist_running),
     .bist_done       (bist_done_report),
     .bist_fail       (bist_fail_report)

@@ -30,25 +30,18 @@ module a2a_register_file
 
   localparam int COUNTERS = 3 * NUM_RANKS;
 
-  // Event relay
-  // Two stages, so that pulses from the north end of the stack cross the
-  // strip in two hops.
-  logic [COUNTERS-1:0]  event_relay;
-  logic [COUNTERS-1:0]  event_pulse;
-  logic [NUM_RANKS-1:0] released_relay;
-  logic                 links_released;
+  // Event register
+  // Events and released flags arrive through the band relays.
+  logic [COUNTERS-1:0] event_pulse;
+  logic                links_released;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      event_relay <= '0;
       event_pulse <= '0;
-      released_relay <= '0;
       links_released <= 1'b0;
     end else begin
-      event_relay <= {ecc_uncorrected, ecc_corrected, link_dropped};
-      event_pulse <= event_relay;
-      released_relay <= link_released;
-      links_released <= &released_relay;
+      event_pulse <= {ecc_uncorrected, ecc_corrected, link_dropped};
+      links_released <= &link_released;
     end
   end
 
@@ -101,27 +94,39 @@ module a2a_register_file
   assign bist_pass_all = bist_done_all && !(|bist_fail);
   assign status = {28'd0, bist_pass_all, bist_done_all, bist_running, links_released};
 
+  // Read select
+  // The address is decoded into a one-hot select in the access cycle, and
+  // the read data is an AND-OR of the select one cycle later.
+  localparam int FIXED_WORDS = 3;
+
+  logic [FIXED_WORDS-1:0] fixed_select;
+  logic [COUNTERS-1:0]    counter_select;
+  logic [NUM_RANKS-1:0]   bist_select;
+
+  always_ff @(posedge core_clk) begin
+    if (access) begin
+      fixed_select[0] <= access_address == ID_WORD;
+      fixed_select[1] <= access_address == SCRATCH_WORD;
+      fixed_select[2] <= access_address == STATUS_WORD;
+      for (int c = 0; c < COUNTERS; c++) begin
+        counter_select[c] <= access_address == DROP_WORD + 10'(c);
+      end
+      for (int p = 0; p < NUM_RANKS; p++) begin
+        bist_select[p] <= access_address == BIST_WORD + 10'(p);
+      end
+    end
+  end
+
   // Read
   always_comb begin
-    access_rdata = '0;
-    if (access_address == ID_WORD) begin
-      access_rdata = DESIGN_ID;
-    end
-    if (access_address == SCRATCH_WORD) begin
-      access_rdata = scratch;
-    end
-    if (access_address == STATUS_WORD) begin
-      access_rdata = status;
-    end
+    access_rdata = {32{fixed_select[0]}} & DESIGN_ID;
+    access_rdata |= {32{fixed_select[1]}} & scratch;
+    access_rdata |= {32{fixed_select[2]}} & status;
     for (int c = 0; c < COUNTERS; c++) begin
-      if (access_address == DROP_WORD + 10'(c)) begin
-        access_rdata = {16'd0, counter[c]};
-      end
+      access_rdata |= {16'd0, {16{counter_select[c]}} & counter[c]};
     end
     for (int p = 0; p < NUM_RANKS; p++) begin
-      if (access_address == BIST_WORD + 10'(p)) begin
-        access_rdata = {15'd0, bist_done[p], 4'd0, bist_fail[12*p +: 12]};
-      end
+      access_rdata |= {15'd0, bist_select[p] & bist_done[p], 4'd0, {12{bist_select[p]}} & bist_fail[12*p +: 12]};
     end
   end
 

@@ -2,9 +2,9 @@
 //
 // The cfg side captures an access and raises a request level. The core side
 // sees it through a synchronizer, copies the access, performs it one cycle
-// later and raises an acknowledge level that holds the read data. The cfg
-// side then pulses reg_ack, drops the request, and the core drops the
-// acknowledge (a four-phase handshake). Each side also sees the other's
+// later and raises an acknowledge level, with the read data a cycle behind.
+// The cfg side then pulses reg_ack, drops the request, and the core drops
+// the acknowledge (a four-phase handshake). Each side also sees the other's
 // reset through a synchronizer and keeps its half of the handshake cleared
 // while the other side is in reset.
 module a2a_register_port
@@ -148,8 +148,22 @@ module a2a_register_port
     end
   end
 
+  // Read data lands one core cycle after the acknowledge rises, behind the
+  // register file's select stage. The cfg side samples it at the third
+  // cfg_clk edge after the acknowledge rises at the earliest, so it is stable
+  // by then and reg_ack keeps its cycle.
+  logic read_ready;
+
   always_ff @(posedge core_clk) begin
-    if (access_copied) begin
+    if (!rst_n) begin
+      read_ready <= 1'b0;
+    end else begin
+      read_ready <= access_copied;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (read_ready) begin
       acknowledge_rdata <= access_write ? 32'd0 : access_rdata;
     end
   end
