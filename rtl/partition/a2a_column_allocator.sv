@@ -1,11 +1,12 @@
 // Column table: maps collective IDs to column slots and tracks their writes
 //
 // Slot k is column k mod 4 of bank k / 4. Each cycle every source without a
-// slot offers its head beat, which takes the open, incomplete slot holding its
-// ID. Misses open at most one slot a cycle, for the lowest missing source, in
-// the next bank after the last allocation that has a free column and is not
-// reserved by the drain, and every other miss on that ID joins it. A slot
-// completes as the macro captures its 64th write.
+// slot offers its head beat with the slots that the input buffer found
+// holding its ID, and takes the open, incomplete one. Misses open at most one
+// slot every other cycle, for the lowest missing source, in the next bank
+// after the last allocation that has a free column and is not reserved by the
+// drain, and every other miss on that ID joins it. A slot completes as the
+// macro captures its 64th write.
 module a2a_column_allocator
   import a2a_pkg::*;
 #(
@@ -18,6 +19,7 @@ module a2a_column_allocator
 
   input  logic [NUM_RANKS-1:0]                  lookup_valid,
   input  logic [NUM_RANKS-1:0][ID_BITS-1:0]     lookup_id,
+  input  logic [NUM_RANKS-1:0][NUM_SLOTS-1:0]   lookup_match,
   output logic [NUM_RANKS-1:0]                  resolve,
   output logic [NUM_RANKS-1:0][SLOT_BITS-1:0]   resolve_slot,
   output logic [NUM_RANKS-1:0][NUM_BANKS-1:0]   resolve_bank,
@@ -30,13 +32,16 @@ module a2a_column_allocator
   input  logic [NUM_SLOTS-1:0]                  slot_free,
   output logic [NUM_SLOTS-1:0]                  column_complete,
   output logic [NUM_SLOTS-1:0][ID_BITS-1:0]     slot_id,
+  output logic [NUM_SLOTS-1:0]                  slot_open,
+  output logic                                  allocated,
+  output logic [ID_BITS-1:0]                    allocated_id,
+  output logic [NUM_SLOTS-1:0]                  allocated_slot,
 
   input  logic                                  allocation_hold,
   input  logic                                  table_clear,
   output logic                                  table_empty
 );
 
-  logic [NUM_SLOTS-1:0]                 slot_open;
   logic [NUM_SLOTS-1:0]                 slot_complete;
   logic [NUM_SLOTS-1:0][5:0]            write_count;
   logic [NUM_SLOTS-1:0]                 slot_active;
@@ -103,10 +108,7 @@ module a2a_column_allocator
   assign slot_active = slot_open & ~slot_complete;
 
   for (genvar source = 0; source < NUM_RANKS; source++) begin : gen_lookup
-    for (genvar slot = 0; slot < NUM_SLOTS; slot++) begin : gen_match
-      assign match[source][slot] = slot_active[slot] & (slot_id[slot] == lookup_id[source]);
-    end
-
+    assign match[source] = lookup_match[source] & slot_active;
     assign hit[source] = lookup_valid[source] & (|match[source]);
     assign miss[source] = lookup_valid[source] & ~(|match[source]);
   end
@@ -149,7 +151,10 @@ module a2a_column_allocator
   assign chosen_bank = (|(bank_eligible & bank_priority)) ? lowest_bank(bank_eligible & bank_priority)
                                                           : lowest_bank(bank_eligible);
   assign new_slot_index = slot_index(new_slot);
-  assign can_allocate = (|bank_eligible) & ~allocation_hold;
+  // The input buffer adds a new slot to its entries a cycle late, so a head
+  // with that ID still misses in the next cycle. No slot is allocated in that
+  // cycle, which keeps such a miss from opening a second slot for the ID.
+  assign can_allocate = (|bank_eligible) & ~allocation_hold & ~allocated;
   assign allocate = (|miss) & can_allocate;
 
   // Results to the input buffer
@@ -157,6 +162,20 @@ module a2a_column_allocator
     assign resolve[source] = hit[source] | (joins[source] & can_allocate);
     assign resolve_slot[source] = hit[source] ? slot_index(match[source]) : new_slot_index;
     assign resolve_bank[source] = hit[source] ? slot_bank(match[source]) : chosen_bank;
+  end
+
+  // Last allocation, for the entries of the input buffer
+  always_ff @(posedge core_clk) begin
+    if (!rst_n || table_clear) begin
+      allocated <= 1'b0;
+    end else begin
+      allocated <= allocate;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    allocated_id <= new_id;
+    allocated_slot <= new_slot;
   end
 
   // Round-robin bank order

@@ -44,11 +44,9 @@ module a2a_column_drain
   logic [SLOT_BITS-1:0]                 queue_tail;
   logic [COUNT_BITS-1:0]                queue_count;
   logic [SLOT_BITS-1:0]                 head_slot;
-  logic [ID_BITS-1:0]                   head_id;
 
   logic                                 staged;
   logic [SLOT_BITS-1:0]                 staged_slot;
-  logic [ID_BITS-1:0]                   staged_id;
   logic [NUM_BANKS-1:0]                 staged_bank;
 
   logic                                 reading;
@@ -122,12 +120,8 @@ module a2a_column_drain
 
   always_comb begin
     head_slot = '0;
-    head_id = '0;
     for (int entry = 0; entry < NUM_SLOTS; entry++) begin
       head_slot = head_slot | ((queue_head == SLOT_BITS'(entry)) ? queue[entry] : '0);
-    end
-    for (int slot = 0; slot < NUM_SLOTS; slot++) begin
-      head_id = head_id | ((head_slot == SLOT_BITS'(slot)) ? slot_id[slot] : '0);
     end
   end
 
@@ -165,13 +159,11 @@ module a2a_column_drain
   always_ff @(posedge core_clk) begin
     if (stage) begin
       staged_slot <= head_slot;
-      staged_id <= head_id;
       staged_bank <= head_bank;
     end
 
     if (promote) begin
       read_slot <= staged_slot;
-      read_id <= staged_id;
       read_bank <= staged_bank;
     end
   end
@@ -201,11 +193,20 @@ module a2a_column_drain
   end
 
   // Read tag
+  // The ID is taken from the table at each read. The slot keeps it until
+  // the cycle after its last read, when the slot is freed.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       tag_valid <= 1'b0;
     end else begin
       tag_valid <= issue;
+    end
+  end
+
+  always_comb begin
+    read_id = '0;
+    for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+      read_id = read_id | ((read_slot == SLOT_BITS'(slot)) ? slot_id[slot] : '0);
     end
   end
 

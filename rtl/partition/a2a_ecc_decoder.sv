@@ -1,11 +1,11 @@
-// Read data path: bank select, syndrome and single-error correction
+// Read data path: bank select, then syndrome and single-error correction
 //
-// The read tag follows the address into the macro, the bank's word is picked
-// into the read data register, and the next cycle registers the four syndrome
-// bytes. Correction is combinational into the egress buffer. A syndrome equal
-// to a column of the code flips that bit (or only counts, for a check bit), and
-// any other nonzero syndrome marks the beat uncorrectable and leaves the word
-// as read.
+// The read tag follows the address into the macro, and the bank's word is
+// picked into the read data register. The next cycle computes the four
+// syndrome bytes and corrects the words into the beat register that feeds
+// the egress buffer. A syndrome equal to a column of the code flips that bit
+// (or only counts, for a check bit), and any other nonzero syndrome marks the
+// beat uncorrectable and leaves the word as read.
 module a2a_ecc_decoder
   import a2a_pkg::*;
 #(
@@ -37,29 +37,25 @@ module a2a_ecc_decoder
 
   logic                                 read_valid;
   logic [BANK_WIDTH-1:0]                read_word;
-  logic [TAG_BITS-1:0]                  read_tag;
+  logic [ID_BITS-1:0]                   read_id;
+  logic [5:0]                           read_position;
 
-  logic                                 check_valid;
-  logic [BEAT_BITS-1:0]                 check_data;
   logic [WORDS_PER_BEAT-1:0][CHECK_BITS-1:0] syndrome;
-  logic [TAG_BITS-1:0]                  check_tag;
-
   logic [WORDS_PER_BEAT-1:0]            word_corrected;
   logic [WORDS_PER_BEAT-1:0]            word_failed;
   logic [BEAT_BITS-1:0]                 corrected_data;
-  logic [ID_BITS-1:0]                   beat_id;
-  logic [5:0]                           beat_position;
+  logic                                 beat_corrected;
 
   // Macro access cycle
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       macro_valid <= 1'b0;
       read_valid <= 1'b0;
-      check_valid <= 1'b0;
+      beat_valid <= 1'b0;
     end else begin
       macro_valid <= tag_valid;
       read_valid <= macro_valid;
-      check_valid <= read_valid;
+      beat_valid <= read_valid;
     end
   end
 
@@ -76,23 +72,17 @@ module a2a_ecc_decoder
       selected = selected | (macro_bank[bank] ? bank_read_data[bank] : '0);
     end
     read_word <= selected;
-    read_tag <= macro_tag;
+    {read_id, read_position} <= macro_tag;
   end
 
-  // Syndrome
-  always_ff @(posedge core_clk) begin
-    for (int word = 0; word < WORDS_PER_BEAT; word++) begin
-      syndrome[word] <= a2a_ecc_pkg::encode(read_word[word*WORD_BITS +: WORD_BITS])
-                        ^ read_word[BEAT_BITS + word*CHECK_BITS +: CHECK_BITS];
-    end
-    check_data <= read_word[BEAT_BITS-1:0];
-    check_tag <= read_tag;
-  end
-
-  // Correction
+  // Syndrome and correction
   for (genvar word = 0; word < WORDS_PER_BEAT; word++) begin : gen_word
+    logic [WORD_BITS-1:0]  data;
     logic [WORD_BITS-1:0]  flip;
     logic [CHECK_BITS-1:0] check_flip;
+
+    assign data = read_word[word*WORD_BITS +: WORD_BITS];
+    assign syndrome[word] = a2a_ecc_pkg::encode(data) ^ read_word[BEAT_BITS + word*CHECK_BITS +: CHECK_BITS];
 
     for (genvar position = 0; position < WORD_BITS; position++) begin : gen_data_bit
       localparam logic [CHECK_BITS-1:0] COLUMN = a2a_ecc_pkg::data_column(position);
@@ -105,15 +95,16 @@ module a2a_ecc_decoder
 
     assign word_corrected[word] = (|flip) | (|check_flip);
     assign word_failed[word] = (syndrome[word] != '0) & ~word_corrected[word];
-    assign corrected_data[word*WORD_BITS +: WORD_BITS] = check_data[word*WORD_BITS +: WORD_BITS] ^ flip;
+    assign corrected_data[word*WORD_BITS +: WORD_BITS] = data ^ flip;
   end
 
-  // Beat to the egress buffer
-  assign {beat_id, beat_position} = check_tag;
-  assign beat_valid = check_valid;
-  assign beat_data = corrected_data;
-  assign beat_header = {beat_id, beat_position[5:3], rank, beat_position[2:0]};
-  assign beat_error = |word_failed;
+  // Beat register
+  always_ff @(posedge core_clk) begin
+    beat_data <= corrected_data;
+    beat_header <= {read_id, read_position[5:3], rank, read_position[2:0]};
+    beat_error <= |word_failed;
+    beat_corrected <= |word_corrected;
+  end
 
   // Event pulses
   // A beat with an uncorrectable word counts only as uncorrectable, even when
@@ -123,8 +114,8 @@ module a2a_ecc_decoder
       ecc_corrected <= 1'b0;
       ecc_uncorrected <= 1'b0;
     end else begin
-      ecc_corrected <= check_valid & (|word_corrected) & ~beat_error;
-      ecc_uncorrected <= check_valid & beat_error;
+      ecc_corrected <= beat_valid & beat_corrected & ~beat_error;
+      ecc_uncorrected <= beat_valid & beat_error;
     end
   end
 

@@ -13,6 +13,7 @@ module a2a_egress_fifo
 ) (
   input  logic                    core_clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   input  logic                    beat_valid,
   input  logic [BEAT_BITS-1:0]    beat_data,
@@ -90,10 +91,22 @@ module a2a_egress_fifo
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (buffer_push) begin
-      buffer[write_pointer] <= incoming;
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : gen_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] stored;
+
+    a2a_clock_gate u_entry_clock_gate (
+      .clk         (core_clk),
+      .enable      (buffer_push & (write_pointer == POINTER_BITS'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= incoming;
     end
+
+    assign buffer[entry] = stored;
   end
 
   // Skid

@@ -2,10 +2,11 @@
 //
 // A start request first holds the column allocator, then waits until every
 // slot has drained and the table is empty. The run then applies March C- over
-// all 256 addresses, one operation a cycle through the bank input registers,
-// and compares each read two cycles later against the expected solid
-// background. Each macro has its own sticky fail bit. At the end the column
-// table is cleared, because the run has overwritten every bank.
+// all 256 addresses, one operation a cycle through a copy register in each
+// bank and the bank input registers. Each read is compared with the expected
+// solid background in 16-bit groups as the macro returns it, and the groups
+// are folded into each macro's sticky fail bit a cycle later. At the end the
+// column table is cleared, because the run has overwritten every bank.
 module a2a_march_bist
   import a2a_pkg::*;
 #(
@@ -34,10 +35,19 @@ module a2a_march_bist
   //   0 up w0, 1 up (r0 w1), 2 up (r1 w0), 3 down (r0 w1), 4 down (r1 w0), 5 up r0
   localparam int STEPS = 6;
 
+  // An operation sits in the bank input registers two cycles after the
+  // sequencer issues it and its read data leaves the macro in the cycle
+  // after. The group compare is registered then, and the fail bits take it a
+  // cycle later.
+  localparam int COMPARE_DELAY = 4;
+  localparam int GROUP_BITS = 16;
+  localparam int DATA_GROUPS = 128 / GROUP_BITS;
+  localparam int CHECK_GROUPS = 32 / GROUP_BITS;
+
   logic                         pending;
   logic [STEPS-1:0]             step;
   logic                         second_operation;
-  logic [1:0]                   flush;
+  logic [2:0]                   flush;
   logic                         descending;
   logic                         paired;
   logic                         read_operation;
@@ -47,8 +57,8 @@ module a2a_march_bist
   logic [BANK_ADDRESS_BITS-1:0] address_up;
   logic [BANK_ADDRESS_BITS-1:0] address_down;
 
-  logic [1:0]                   compare_valid;
-  logic [1:0]                   compare_background;
+  logic [COMPARE_DELAY-1:0]     compare_valid;
+  logic [COMPARE_DELAY-2:0]     compare_background;
 
   // Element decode
   assign descending = step[3] | step[4];
@@ -96,7 +106,7 @@ module a2a_march_bist
             bist_address <= (step[2] | step[3]) ? '1 : '0;
             if (step[STEPS-1]) begin
               bist_active <= 1'b0;
-              flush <= 2'd2;
+              flush <= 3'(COMPARE_DELAY);
             end
           end else begin
             bist_address <= descending ? address_down : address_up;
@@ -104,10 +114,10 @@ module a2a_march_bist
         end
       end
 
-      // The last read is compared two cycles after the last operation
+      // The last read reaches its fail bit four cycles after the last operation
       if (flush != '0) begin
-        flush <= flush - 2'd1;
-        if (flush == 2'd1) begin
+        flush <= flush - 3'd1;
+        if (flush == 3'd1) begin
           bist_done <= 1'b1;
         end
       end
@@ -115,37 +125,53 @@ module a2a_march_bist
   end
 
   assign allocation_hold = pending | bist_active | (flush != '0);
-  assign table_clear = flush == 2'd1;
+  assign table_clear = flush == 3'd1;
 
-  // Compare pipeline: register load, macro access, then compare
+  function automatic logic differs(input logic [GROUP_BITS-1:0] bits, input logic background);
+    return background ? ~(&bits) : (|bits);
+  endfunction
+
+  // Compare pipeline
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       compare_valid <= '0;
     end else begin
-      compare_valid <= {compare_valid[0], bist_active & read_operation};
+      compare_valid <= {compare_valid[COMPARE_DELAY-2:0], bist_active & read_operation};
     end
   end
 
   always_ff @(posedge core_clk) begin
-    compare_background <= {compare_background[0], read_background};
+    compare_background <= {compare_background[COMPARE_DELAY-3:0], read_background};
   end
 
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : gen_compare
-    logic [2:0] mismatch;
+    logic [DATA_GROUPS-1:0]  low_mismatch;
+    logic [DATA_GROUPS-1:0]  high_mismatch;
+    logic [CHECK_GROUPS-1:0] check_mismatch;
+    logic [2:0]              mismatch;
 
-    assign mismatch[0] = compare_background[1] ? ~(&bank_read_data[bank][127:0])
-                                               : (|bank_read_data[bank][127:0]);
-    assign mismatch[1] = compare_background[1] ? ~(&bank_read_data[bank][255:128])
-                                               : (|bank_read_data[bank][255:128]);
-    assign mismatch[2] = compare_background[1] ? ~(&bank_read_data[bank][287:256])
-                                               : (|bank_read_data[bank][287:256]);
+    // Group compare on the macro outputs
+    always_ff @(posedge core_clk) begin
+      for (int group = 0; group < DATA_GROUPS; group++) begin
+        low_mismatch[group] <= differs(bank_read_data[bank][group*GROUP_BITS +: GROUP_BITS],
+                                       compare_background[COMPARE_DELAY-2]);
+        high_mismatch[group] <= differs(bank_read_data[bank][128 + group*GROUP_BITS +: GROUP_BITS],
+                                        compare_background[COMPARE_DELAY-2]);
+      end
+      for (int group = 0; group < CHECK_GROUPS; group++) begin
+        check_mismatch[group] <= differs(bank_read_data[bank][256 + group*GROUP_BITS +: GROUP_BITS],
+                                         compare_background[COMPARE_DELAY-2]);
+      end
+    end
+
+    assign mismatch = {|check_mismatch, |high_mismatch, |low_mismatch};
 
     always_ff @(posedge core_clk) begin
       if (!rst_n) begin
         bist_fail[bank*3 +: 3] <= '0;
       end else if (bist_start & ~allocation_hold) begin
         bist_fail[bank*3 +: 3] <= '0;
-      end else if (compare_valid[1]) begin
+      end else if (compare_valid[COMPARE_DELAY-1]) begin
         bist_fail[bank*3 +: 3] <= bist_fail[bank*3 +: 3] | mismatch;
       end
     end

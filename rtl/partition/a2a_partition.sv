@@ -33,8 +33,8 @@ module a2a_partition
   output logic                              ecc_uncorrected,
 
   input  logic                              scan_mode,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                              scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [5:0]                        scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [5:0]                        scan_out
@@ -50,6 +50,7 @@ module a2a_partition
   // Lookup
   logic [NUM_RANKS-1:0]                 lookup_valid;
   logic [NUM_RANKS-1:0][ID_BITS-1:0]    lookup_id;
+  logic [NUM_RANKS-1:0][NUM_SLOTS-1:0]  lookup_match;
   logic [NUM_RANKS-1:0]                 resolve;
   logic [NUM_RANKS-1:0][SLOT_BITS-1:0]  resolve_slot;
   logic [NUM_RANKS-1:0][NUM_BANKS-1:0]  resolve_bank;
@@ -59,7 +60,7 @@ module a2a_partition
   logic [NUM_RANKS-1:0][NUM_BANKS-1:0]  head_request;
   logic [NUM_RANKS-1:0]                 head_grant;
   logic [NUM_BANKS-1:0][NUM_RANKS-1:0]  bank_grant;
-  logic [NUM_RANKS-1:0][BEAT_BITS-1:0]  granted_data;
+  logic [NUM_RANKS-1:0][BANK_WIDTH-1:0] granted_word;
   logic [NUM_RANKS-1:0][1:0]            granted_column;
   logic [NUM_RANKS-1:0][2:0]            granted_beat;
   logic [NUM_BANKS-1:0]                 write_valid;
@@ -68,6 +69,10 @@ module a2a_partition
   // Drain
   logic [NUM_SLOTS-1:0]                 column_complete;
   logic [NUM_SLOTS-1:0][ID_BITS-1:0]    slot_id;
+  logic [NUM_SLOTS-1:0]                 slot_open;
+  logic                                 allocated;
+  logic [ID_BITS-1:0]                   allocated_id;
+  logic [NUM_SLOTS-1:0]                 allocated_slot;
   logic [NUM_SLOTS-1:0]                 slot_free;
   logic [NUM_BANKS-1:0]                 bank_reserved;
   logic [NUM_BANKS-1:0]                 read_request;
@@ -105,19 +110,26 @@ module a2a_partition
   ) u_input_buffer (
     .core_clk       (core_clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .spine_data     (spine_data),
     .spine_header   (spine_header),
     .spine_valid    (spine_valid),
     .spine_pop      (spine_pop),
+    .slot_id        (slot_id),
+    .slot_open      (slot_open),
+    .allocated      (allocated),
+    .allocated_id   (allocated_id),
+    .allocated_slot (allocated_slot),
     .lookup_valid   (lookup_valid),
     .lookup_id      (lookup_id),
+    .lookup_match   (lookup_match),
     .resolve        (resolve),
     .resolve_slot   (resolve_slot),
     .resolve_bank   (resolve_bank),
     .slot_released  (slot_released),
     .head_request   (head_request),
     .head_grant     (head_grant),
-    .granted_data   (granted_data),
+    .granted_word   (granted_word),
     .granted_column (granted_column),
     .granted_beat   (granted_beat)
   );
@@ -129,6 +141,7 @@ module a2a_partition
     .rst_n           (rst_n),
     .lookup_valid    (lookup_valid),
     .lookup_id       (lookup_id),
+    .lookup_match    (lookup_match),
     .resolve         (resolve),
     .resolve_slot    (resolve_slot),
     .resolve_bank    (resolve_bank),
@@ -139,6 +152,10 @@ module a2a_partition
     .slot_free       (slot_free),
     .column_complete (column_complete),
     .slot_id         (slot_id),
+    .slot_open       (slot_open),
+    .allocated       (allocated),
+    .allocated_id    (allocated_id),
+    .allocated_slot  (allocated_slot),
     .allocation_hold (allocation_hold),
     .table_clear     (table_clear),
     .table_empty     (table_empty)
@@ -161,7 +178,7 @@ module a2a_partition
     .core_clk       (core_clk),
     .rst_n          (rst_n),
     .bank_grant     (bank_grant),
-    .granted_data   (granted_data),
+    .granted_word   (granted_word),
     .granted_column (granted_column),
     .granted_beat   (granted_beat),
     .write_valid    (write_valid),
@@ -234,6 +251,7 @@ module a2a_partition
   ) u_egress_fifo (
     .core_clk      (core_clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .beat_valid    (beat_valid),
     .beat_data     (beat_data),
     .beat_header   (beat_header),

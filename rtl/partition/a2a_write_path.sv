@@ -1,10 +1,10 @@
-// Write crossbar, ECC encoder and the input registers of every bank
+// Write crossbar and the input registers of every bank
 //
-// A beat granted in one cycle crosses to its bank in the next, gets four Hsiao
-// check bytes and lands in the bank's input register, which the macro
-// captures a cycle later. The same registers carry the drain's reads and the
-// BIST operations. Their multiplexers sit on the D side, so the paths from
-// the registers to the macros carry no logic.
+// A beat granted in one cycle crosses to its bank in the next, with the check
+// bytes that the input buffer computed, and lands in the bank's input
+// register, which the macro captures a cycle later. The same registers carry
+// the drain's reads and the BIST operations. Their multiplexers sit on the D
+// side, so the paths from the registers to the macros carry no logic.
 module a2a_write_path
   import a2a_pkg::*;
 #(
@@ -14,7 +14,7 @@ module a2a_write_path
   input  logic                                  rst_n,
 
   input  logic [NUM_BANKS-1:0][NUM_RANKS-1:0]   bank_grant,
-  input  logic [NUM_RANKS-1:0][BEAT_BITS-1:0]   granted_data,
+  input  logic [NUM_RANKS-1:0][BANK_WIDTH-1:0]  granted_word,
   input  logic [NUM_RANKS-1:0][1:0]             granted_column,
   input  logic [NUM_RANKS-1:0][2:0]             granted_beat,
   output logic [NUM_BANKS-1:0]                  write_valid,
@@ -34,21 +34,23 @@ module a2a_write_path
   output logic [NUM_BANKS-1:0][BANK_WIDTH-1:0]  bank_data
 );
 
+  // Macro slices of a bank word: data low, data high, check bits
+  localparam int SLICES = 3;
+
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : gen_bank
-    logic [BEAT_BITS-1:0]              data;
-    logic [WORDS_PER_BEAT*CHECK_BITS-1:0] check;
+    logic [BANK_WIDTH-1:0]             word;
     logic [2:0]                        source;
     logic [2:0]                        beat;
     logic [BANK_ADDRESS_BITS-1:0]      write_address;
 
     // Crossbar
     always_comb begin
-      data = '0;
+      word = '0;
       write_column[bank] = '0;
       beat = '0;
       source = '0;
       for (int index = 0; index < NUM_RANKS; index++) begin
-        data = data | (bank_grant[bank][index] ? granted_data[index] : '0);
+        word = word | (bank_grant[bank][index] ? granted_word[index] : '0);
         write_column[bank] = write_column[bank] | (bank_grant[bank][index] ? granted_column[index] : '0);
         beat = beat | (bank_grant[bank][index] ? granted_beat[index] : '0);
         source = source | (bank_grant[bank][index] ? 3'(index) : '0);
@@ -58,9 +60,27 @@ module a2a_write_path
     assign write_valid[bank] = |bank_grant[bank];
     assign write_address = {write_column[bank], source, beat};
 
-    // ECC encode
-    for (genvar word = 0; word < WORDS_PER_BEAT; word++) begin : gen_word
-      assign check[word*CHECK_BITS +: CHECK_BITS] = a2a_ecc_pkg::encode(data[word*WORD_BITS +: WORD_BITS]);
+    // BIST controls
+    // Each bank, and each macro slice of its data, takes its own registered
+    // copy of the sequencer's outputs. One copy would drive the D-side
+    // multiplexers of all bank registers, about 1,150 loads.
+    logic [SLICES-1:0]                 bist_select;
+    logic [SLICES-1:0]                 bist_value;
+    logic                              bist_write_copy;
+    logic [BANK_ADDRESS_BITS-1:0]      bist_address_copy;
+
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        bist_select <= '0;
+      end else begin
+        bist_select <= {SLICES{bist_active}};
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      bist_value <= {SLICES{bist_data}};
+      bist_write_copy <= bist_write;
+      bist_address_copy <= bist_address;
     end
 
     // Bank input registers
@@ -68,26 +88,30 @@ module a2a_write_path
       if (!rst_n) begin
         bank_enable[bank] <= 1'b0;
       end else begin
-        bank_enable[bank] <= bist_active | write_valid[bank] | read_request[bank];
+        bank_enable[bank] <= bist_select[2] | write_valid[bank] | read_request[bank];
       end
     end
 
     always_ff @(posedge core_clk) begin
-      if (bist_active) begin
-        bank_write[bank] <= bist_write;
-        bank_address[bank] <= bist_address;
-        bank_data[bank] <= {BANK_WIDTH{bist_data}};
+      if (bist_select[2]) begin
+        bank_write[bank] <= bist_write_copy;
+        bank_address[bank] <= bist_address_copy;
       end else begin
         bank_write[bank] <= write_valid[bank];
         bank_address[bank] <= read_request[bank] ? read_address : write_address;
-        bank_data[bank] <= {check, data};
       end
+
+      bank_data[bank] <= {bist_select[2] ? {(BANK_WIDTH-BEAT_BITS){bist_value[2]}} : word[BANK_WIDTH-1:BEAT_BITS],
+                          bist_select[1] ? {128{bist_value[1]}} : word[255:128],
+                          bist_select[0] ? {128{bist_value[0]}} : word[127:0]};
     end
 
     // The drain reserves a bank a cycle before its first read, so a write
-    // and a read never load the same register.
+    // and a read never load the same register. The check waits for a known
+    // reset, since the reset tree is unknown in the first cycles of a
+    // four-state run.
     no_read_write_collision: assert property (
-      @(posedge core_clk) disable iff (!rst_n) !(write_valid[bank] && read_request[bank])
+      @(posedge core_clk) disable iff (rst_n !== 1'b1) !(write_valid[bank] && read_request[bank])
     );
   end
 
