@@ -18,7 +18,7 @@ ENGINE_VIEWS := $(ENGINE_BUILD)/views
 PARTITION_DEF ?= build/a2a_partition/placed.def
 PARTITION_LEF ?= $(ENGINE_VIEWS)/a2a_partition.lef
 PARTITION_LIB ?= $(ENGINE_VIEWS)/a2a_partition_slow.lib
-PARTITION_VIEW_SDC := constraints/a2a_partition/func.sdc
+PARTITION_VIEW_SDC := constraints/a2a_partition/view.sdc
 
 $(ENGINE_VIEWS)/a2a_partition_%.lib: $(PARTITION_DEF) $(ENGINE_FLOW)/partition_views.tcl \
     $(wildcard constraints/a2a_partition/*.sdc constraints/common/*.sdc)

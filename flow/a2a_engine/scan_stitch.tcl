@@ -61,49 +61,9 @@ set total [llength $flops]
 set main_root [lindex [lsort -stride 2 -index 1 -integer -decreasing $root_size] 0]
 puts "scan: $total flops, clock roots: $root_size"
 
-# Flops of the smaller roots (the register port and TAP domains, near the south edge) go
-# together behind the first flop of their chain, so that every chain starts and ends on
-# the main clock. Within a root rising-edge flops come first: a lockup latch is needed
-# only between rising-edge flops of different roots.
-set minor_roots [lsort [lsearch -all -inline -not [dict keys $root_size] $main_root]]
-proc order_chain {flops} {
-  global main_root minor_roots
-  set main {}
-  set minor {}
-  foreach flop $flops {
-    if {[lindex $flop 3] eq $main_root} {
-      lappend main $flop
-    } else {
-      set rank [expr {2 * [lsearch $minor_roots [lindex $flop 3]] + ([lindex $flop 4] eq "fall")}]
-      lappend minor [list $rank {*}$flop]
-    }
-  }
-  set minor [lmap flop [lsort -integer -index 0 $minor] {lrange $flop 1 end}]
-  if {$minor eq {}} {
-    return $main
-  }
-  return [concat [lrange $main 0 0] $minor [lrange $main 1 end]]
-}
-
-# Eight slices by x, each walked north on its west half and back south on its east half,
-# so that every chain starts and ends at the south edge
-set by_x [lsort -real -index 1 $flops]
-set base [expr {$total / $chain_count}]
-set extra [expr {$total % $chain_count}]
-set start 0
-set chains {}
-for {set slice 0} {$slice < $chain_count} {incr slice} {
-  set length [expr {$base + ($slice < $extra)}]
-  set members [lrange $by_x $start [expr {$start + $length - 1}]]
-  incr start $length
-  set half [expr {$length / 2}]
-  set north [lsort -real -index 2 [lrange $members 0 [expr {$half - 1}]]]
-  set south [lsort -real -decreasing -index 2 [lrange $members $half end]]
-  lappend chains [order_chain [concat $north $south]]
-}
-
-# A chain must not end on a synchronizer's first stage: such a flop takes D from a port
-# or from another root, and is moved one place up the chain.
+# A synchronizer's first stage takes D from a port or from another root. Its Q must
+# feed nothing but the second stage, so a chain never ends on it and no lockup latch
+# follows it.
 proc is_first_stage {flop} {
   lassign $flop inst x y root edge
   set net [[$inst findITerm D] getNet]
@@ -123,6 +83,54 @@ proc is_first_stage {flop} {
   }
   return 0
 }
+# Flops of the smaller roots (the register port and TAP domains, near the south edge) go
+# together behind the first flop of their chain, so that every chain starts and ends on
+# the main clock. Within a root rising-edge flops come first: a lockup latch is needed
+# only between rising-edge flops of different roots.
+set minor_roots [lsort [lsearch -all -inline -not [dict keys $root_size] $main_root]]
+proc order_chain {flops} {
+  global main_root minor_roots
+  set main {}
+  set minor {}
+  foreach flop $flops {
+    if {[lindex $flop 3] eq $main_root} {
+      lappend main $flop
+    } else {
+      # First stages lead their root's group, so a latch never follows one
+      set rank [expr {4 * [lsearch $minor_roots [lindex $flop 3]] + 2 * ([lindex $flop 4] eq "fall") + ![is_first_stage $flop]}]
+      lappend minor [list $rank {*}$flop]
+    }
+  }
+  set minor [lmap flop [lsort -integer -index 0 $minor] {lrange $flop 1 end}]
+  if {$minor eq {}} {
+    return $main
+  }
+
+  # The minor group hangs behind a main-root flop that is no first stage
+  set lead 0
+  while {$lead < [llength $main] - 1 && [is_first_stage [lindex $main $lead]]} {
+    incr lead
+  }
+  return [concat [list [lindex $main $lead]] $minor [lreplace $main $lead $lead]]
+}
+
+# Eight slices by x, each walked north on its west half and back south on its east half,
+# so that every chain starts and ends at the south edge
+set by_x [lsort -real -index 1 $flops]
+set base [expr {$total / $chain_count}]
+set extra [expr {$total % $chain_count}]
+set start 0
+set chains {}
+for {set slice 0} {$slice < $chain_count} {incr slice} {
+  set length [expr {$base + ($slice < $extra)}]
+  set members [lrange $by_x $start [expr {$start + $length - 1}]]
+  incr start $length
+  set half [expr {$length / 2}]
+  set north [lsort -real -index 2 [lrange $members 0 [expr {$half - 1}]]]
+  set south [lsort -real -decreasing -index 2 [lrange $members $half end]]
+  lappend chains [order_chain [concat $north $south]]
+}
+
 set chains [lmap chain $chains {
   set position [expr {[llength $chain] - 1}]
   while {$position > 0 && [is_first_stage [lindex $chain $position]]} {
