@@ -30,4 +30,17 @@ layout_step = env $(LAYOUT_HOOKS) THREADS=$(THREADS) \
   $(LAYOUT_TOOL) -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
   || { tail -20 $(2); exit 1; }
 
+# One simulation run in four states
+# $(call simulate,FILE_LIST,TOP,LOG,PLUSARGS)
+simulate = $(SIMULATION_TOOL) sim -f $(1) --top $(2) --seed 1 $(4) > $(3) 2>&1 \
+  || { tail -20 $(3); exit 1; }
+
+# Every tool the flow and the checks call must be installed
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(SIMULATION_TOOL) $(EQUIVALENCE_TOOL) signoff openroad verilator; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@$(SYNTHESIS_TOOL) --version; $(LAYOUT_TOOL) -version; $(EQUIVALENCE_TOOL) --version; signoff --version
+
 endif
