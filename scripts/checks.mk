@@ -3,7 +3,8 @@
 include tools/tools.mk
 
 CHECKS_BUILD := build/checks
-KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+KIT_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_CELL_MODELS := $(KIT_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(KIT_CELL_DIR)/asap7sc7p5t_AO_RVT_TT_201020.v $(KIT_CELL_DIR)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 ENGINE_DESIGN_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/a2a_engine.json'))['files']))")
 MACRO_MODELS := tb/macros/fakeram_256x128.v tb/macros/fakeram7_256x32.v
 
