@@ -64,6 +64,7 @@
     "top": "a2a_engine_tb",
     "files": [
       "model/reference/a2a_reference_pkg.sv",
+      "tb/a2a_bench_pkg.sv",
       "tb/a2a_engine_tb.sv"
     ],
     "inc": [],

@@ -47,6 +47,7 @@
       "rtl/engine/a2a_tap_controller.sv",
       "rtl/engine/a2a_test_access.sv",
       "model/reference/a2a_reference_pkg.sv",
+      "tb/a2a_bench_pkg.sv",
       "tb/a2a_engine_tb.sv"
     ],
     "inc": [],
