@@ -55,6 +55,9 @@ if {$sdc_mode ne "shift"} {
     # The tester moves scan_in and strobes scan_out only while shifting, at the
     # 5 ns shift period, so outside shift mode these paths have seven core
     # periods (4,998 ps). The same paths are timed in one period in shift mode.
+    # Proof for scan_in: outside shift mode scan_en is held at 0 by case
+    # analysis, so every scan flop's mux selects D and no scan_in value reaches
+    # a Q; the SI setup check is the library's and stays regardless.
     set_multicycle_path -setup 7 -from [get_ports scan_in*]
     # Hold stays at the launch edge.
     set_multicycle_path -hold 6 -from [get_ports scan_in*]
