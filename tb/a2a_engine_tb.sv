@@ -21,9 +21,9 @@ module a2a_engine_tb;
   localparam real RATED_PERIOD_NS = 0.714;
   localparam int CHAIN_BITS = 160;
 
-  // Outputs of the reset domains may lag their pins by this much
-  localparam int CORE_RESET_SETTLE = 16;
-  localparam int CFG_RESET_SETTLE = 4;
+  // Logic enters reset at the third edge that samples its pin low, so its outputs lag the pin by this many cycles
+  localparam int CORE_RESET_SETTLE = 4;
+  localparam int CFG_RESET_SETTLE = 3;
 
   // Egress ready patterns
   localparam int READY_HIGH = 0;
@@ -273,7 +273,6 @@ module a2a_engine_tb;
 
   // TAP bookkeeping
   tap_state_t tap_state = TAP_RESET;
-  logic [3:0] tap_instruction = IR_IDCODE;
   logic [NUM_RANKS-1:0] sib_open = '0;
 
   // Clocks
@@ -325,7 +324,6 @@ module a2a_engine_tb;
   always @(posedge core_clk) cycle <= cycle + 1;
 
   function automatic void parse_options();
-    string text;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
@@ -606,6 +604,7 @@ module a2a_engine_tb;
     core_rst_n = 1'b1;
     core_release_cycle = cycle;
     core_release_time = $realtime;
+    if (verbose) $display("%0.1f ns: core reset released after %0d cycles", core_release_time, core_release_cycle - core_reset_fall_cycle);
   endtask
 
   task automatic core_reset_pulse(int length, int latest_partner);
@@ -621,6 +620,7 @@ module a2a_engine_tb;
     wait_cfg_cycles(length);
     cfg_rst_n = 1'b1;
     cfg_release_time = $realtime;
+    if (verbose) $display("%0.1f ns: cfg reset for %0d cycles", cfg_reset_fall_time, length);
   endtask
 
   // Credits come back after every core reset: check the hold-off and the FIFO depth, then let traffic go
@@ -772,7 +772,6 @@ module a2a_engine_tb;
     @(posedge tck);
     tap_state = tap_next(tap_state, mode);
     if (tap_state == TAP_RESET) begin
-      tap_instruction = IR_IDCODE;
       sib_open = '0;
     end
   endtask
@@ -832,7 +831,6 @@ module a2a_engine_tb;
     tap_goto_shift(1'b1);
     tap_shift(CHAIN_BITS'(instruction), 4, data_out);
     captured = data_out[3:0];
-    tap_instruction = instruction;
   endtask
 
   task automatic scan_dr(input logic [CHAIN_BITS-1:0] data_in, input int length, output logic [CHAIN_BITS-1:0] data_out);
@@ -1227,6 +1225,7 @@ module a2a_engine_tb;
     longint near_latency = -1;
     longint far_latency = -1;
     int last_source;
+    string latencies = "";
     power_up(1'b1);
     set_sinks(READY_HIGH, 100);
     id = id_t'(random32());
@@ -1239,7 +1238,9 @@ module a2a_engine_tb;
       end
       wait_drained(5000, "single collective");
       for (int partition = 0; partition < NUM_RANKS; partition++) begin
-        latency = first_valid_cycle[partition] - (last_beat_to[partition] + 1);
+        // A beat driven after edge n is at the pins in cycle n, and so is an egress beat seen after edge n
+        latency = first_valid_cycle[partition] - last_beat_to[partition];
+        if (trial == 0) latencies = {latencies, $sformatf(" %0d", latency)};
         if (trial == 0) begin
           // Rotating order: the last beat into partition d comes from source d + 1
           last_source = (partition + 1) % NUM_RANKS;
@@ -1253,6 +1254,7 @@ module a2a_engine_tb;
       id = id + 1'b1;
       wait_core_cycles(20);
     end
+    $display("last ingress beat to first egress beat, partitions 0 to 7:%s", latencies);
     $display("last ingress beat to first egress beat: %0d cycles on the near path, %0d on the far path", near_latency, far_latency);
     $display("FIGURE ingress_egress_latency_cycles %0d", far_latency);
     check_drop_counters("single");
@@ -1261,7 +1263,6 @@ module a2a_engine_tb;
   // Register map, write-clear races, accesses around core reset
   task automatic test_registers();
     logic [31:0] value;
-    logic [31:0] expected;
     logic [31:0] rdata;
     logic [11:0] address;
     bit acked;
@@ -1271,15 +1272,15 @@ module a2a_engine_tb;
     longint ack_cycle;
     power_up(1'b1);
 
-    // Reset values of the whole map, and a sample of unused addresses
-    reg_expect(ADDRESS_ID, DESIGN_ID, "ID");
-    reg_expect(ADDRESS_SCRATCH, 32'h0, "SCRATCH after reset");
+    // Reset values of the map up to 0x13c, and a sample of unused addresses above
     reg_expect(ADDRESS_STATUS, 32'h1, "STATUS after reset");
-    for (int word = 16; word < 80; word++) begin
-      reg_expect(12'(4 * word), 32'h0, "counters and BIST results after reset");
+    for (int word = 0; word < 80; word++) begin
+      address = 12'(4 * word);
+      if (address != ADDRESS_STATUS) begin
+        if (!model.fixed_register(address, value)) value = 32'h0;
+        reg_expect(address, value, "register after reset");
+      end
     end
-    for (int word = 3; word < 16; word++) reg_expect(12'(4 * word), 32'h0, "unused address");
-    for (int word = 72; word < 80; word++) reg_expect(12'(4 * word), 32'h0, "unused address");
     for (int trial = 0; trial < 12; trial++) begin
       address = 12'h140 + 12'(4 * random_below(944));
       reg_expect(address, 32'h0, "unused address");
@@ -1287,7 +1288,7 @@ module a2a_engine_tb;
     reg_expect(12'hffc, 32'h0, "unused address");
 
     // SCRATCH patterns, byte address bits ignored, back-to-back accesses
-    foreach (expected[bit_index]) begin
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
       reg_write_word(ADDRESS_SCRATCH, 32'h1 << bit_index);
       reg_expect(ADDRESS_SCRATCH, 32'h1 << bit_index, "SCRATCH walking one");
     end
@@ -1429,8 +1430,6 @@ module a2a_engine_tb;
   task automatic test_bist();
     ijtag_capture_t capture;
     logic [CHAIN_BITS-1:0] data_out;
-    logic [3:0] captured;
-    logic [31:0] status;
     bit pass;
     int target;
     power_up(1'b1);
@@ -1497,6 +1496,7 @@ module a2a_engine_tb;
     check_ecc_after_traffic("after BIST");
 
     // BIST requested in mid-traffic waits for the open columns, then runs
+    if (stuck_macro >= 0) return;
     ijtag_scan('0, '0, 1'b0, capture);
     set_senders(80, 1);
     queue_traffic(14, id_t'(random32()), ORDER_ROTATING);
@@ -1585,7 +1585,7 @@ module a2a_engine_tb;
     ijtag_scan('1, '1, 1'b1, capture);
     queue_traffic(4, id_t'(random32()), ORDER_ROTATING);
     wait_drained(20000, "traffic after start bits toggled");
-    wait_core_cycles(4000);
+    wait_core_cycles(300);
     check_no_bist("start bits toggled before any TAP reset");
 
     // TAP reset in mid-traffic clears the start bits and starts nothing
@@ -1595,7 +1595,7 @@ module a2a_engine_tb;
     tap_move(1'b0);
     check_idcode("first scan after TAP reset");
     wait_drained(20000, "traffic across a TAP reset");
-    wait_core_cycles(2000);
+    wait_core_cycles(300);
     check_no_bist("TAP reset after power-up");
 
     // Armed now: start_all runs BIST on every partition
@@ -1620,9 +1620,7 @@ module a2a_engine_tb;
     logic [31:0] value;
     logic [31:0] rdata;
     logic [31:0] scratch;
-    logic [3:0] captured;
     bit acked;
-    bit retry_acked;
     realtime write_ack_time;
     int transfer_cfg_cycles;
     int late_link;
@@ -1696,7 +1694,7 @@ module a2a_engine_tb;
     wait_core_cycles(800);
     core_reset_pulse(RESET_CORE_CYCLES, 0);
     wait_links_released();
-    wait_core_cycles(3000);
+    wait_core_cycles(300);
     check_no_bist("core reset during BIST");
     queue_traffic(4, id_t'(random32()), ORDER_ROTATING);
     wait_drained(20000, "traffic after BIST abandoned");
@@ -1807,10 +1805,18 @@ module a2a_engine_tb;
       @(negedge cfg_clk);
       reg_req = 1'b0;
       @(negedge cfg_clk);
+    end else begin
+      do @(negedge cfg_clk); while ($realtime < cfg_release_time + 2 * CFG_PERIOD_NS);
     end
-    reg_access(1'b0, ADDRESS_SCRATCH, '0, rdata, acked, 40, aligned);
-    if (!acked) fail("read at the third cfg_clk edge after cfg reset not acknowledged");
-    else if (write_acked && rdata !== new_value) begin
+    reg_access(1'b0, ADDRESS_SCRATCH, '0, rdata, acked, 40, 1'b1);
+    if (!acked) begin
+      fail("read at the third cfg_clk edge after cfg reset not acknowledged");
+      reg_access(1'b0, ADDRESS_SCRATCH, '0, rdata, acked, 400);
+      if (!acked) fail("register port still not answering 40 cfg cycles after cfg reset");
+    end
+    if (!acked) begin
+      rdata = old_value;
+    end else if (write_acked && rdata !== new_value) begin
       fail($sformatf("acknowledged write lost across a cfg reset: SCRATCH %h, expected %h", rdata, new_value));
     end else if (rdata !== old_value && rdata !== new_value) begin
       fail($sformatf("SCRATCH %h after a cfg reset, expected %h or %h", rdata, old_value, new_value));

@@ -217,10 +217,10 @@ package a2a_reference_pkg;
 
     // Accepted beats not yet drained on one egress link
     function int unsigned pending(int partition);
+      a2a_column open_columns [int unsigned];
       int unsigned total = 0;
-      foreach (columns[partition][index]) begin
-        total += columns[partition][index].filled - columns[partition][index].drained;
-      end
+      open_columns = columns[partition];
+      foreach (open_columns[index]) total += open_columns[index].filled - open_columns[index].drained;
       return total;
     endfunction
 
@@ -233,9 +233,11 @@ package a2a_reference_pkg;
     // Columns that still wait for beats
     function int unsigned incomplete_columns();
       int unsigned total = 0;
+      a2a_column open_columns [int unsigned];
       for (int rank = 0; rank < NUM_RANKS; rank++) begin
-        foreach (columns[rank][index]) begin
-          if (columns[rank][index].filled != COLUMN_BEATS) total++;
+        open_columns = columns[rank];
+        foreach (open_columns[index]) begin
+          if (open_columns[index].filled != COLUMN_BEATS) total++;
         end
       end
       return total;
