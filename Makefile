@@ -12,6 +12,7 @@ BUILD := build
 -include flow/a2a_partition/partition.mk
 -include flow/a2a_engine/engine.mk
 -include scripts/checks.mk
+-include tools/equivalence.mk
 
 .PHONY: help
 help:

@@ -14,7 +14,7 @@ proc setting {name default} {
 set placed_def [setting PLACED_DEF build/$level/placed.def]
 set chains_file [setting SCAN_CHAINS build/$level/scan_chains.txt]
 set settings_file [setting LEVEL_SETTINGS flow/$level/config.tcl]
-set partition_lef [setting PARTITION_LEF build/a2a_partition/a2a_partition.lef]
+set partition_lef [setting PARTITION_LEF build/a2a_engine/views/a2a_partition.lef]
 
 # Targets
 if {$level eq "a2a_partition"} {

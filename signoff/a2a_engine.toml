@@ -91,9 +91,9 @@ sources.VSS = [
 # Hardened partition, eight copies of one layout
 [[macro]]
 name = "a2a_partition"
-lef = "build/a2a_partition/a2a_partition.lef"
+lef = "build/a2a_engine/views/a2a_partition.lef"
 gds = "build/a2a_partition/final.gds"
-lib = { slow = "build/a2a_partition/a2a_partition_slow.lib", typical = "build/a2a_partition/a2a_partition_typical.lib", fast = "build/a2a_partition/a2a_partition_fast.lib" }
+lib = { slow = "build/a2a_engine/views/a2a_partition_slow.lib", typical = "build/a2a_engine/views/a2a_partition_typical.lib", fast = "build/a2a_engine/views/a2a_partition_fast.lib" }
 model = [
   "rtl/a2a_pkg.sv",
   "rtl/partition/a2a_ecc_pkg.sv",
