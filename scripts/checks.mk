@@ -27,7 +27,7 @@ floorplan-check-partition:
 	LEVEL=a2a_partition $(FLOORPLAN_CHECK)
 
 floorplan-check-engine:
-	LEVEL=a2a_engine PARTITION_LEF=build/a2a_engine/views/a2a_partition.lef $(FLOORPLAN_CHECK)
+	LEVEL=a2a_engine $(FLOORPLAN_CHECK)
 
 # The check must fail on settings that let signals onto a supply layer
 floorplan-check-bad-input:
