@@ -3,6 +3,7 @@
   "files": [
     "rtl/a2a_pkg.sv",
     "rtl/partition/a2a_ecc_pkg.sv",
+    "rtl/cells/a2a_clock_gate.sv",
     "rtl/memory/a2a_bank.sv",
     "rtl/memory/a2a_sram_256x128.sv",
     "rtl/memory/a2a_sram_256x32.sv",

@@ -20,18 +20,18 @@ multiplexers and brought utilization back under the floorplan check's 66%.
 Results
 -------
 
-=================================  ==========  ==========
-Figure                             P1          P2
-=================================  ==========  ==========
-WNS, func, SS, placed (ps)         -482        -23.5
-TNS (ns)                           -512.7      -0.066
-Failing endpoints                  5,256       6
-Synthesized cells / flops          38,709 / 8,704  36,255 / 11,687
-Utilization                        62.7%       65.3%
-Ingress far / near (cycles)        7 / 6       8 / 7
-Egress pop to pin (cycles)         5           5
-drain_tbps (testbench)             2.8683      2.8683
-=================================  ==========  ==========
+=================================  ===============  ===============
+Figure                             P1               P2
+=================================  ===============  ===============
+WNS, func, SS, placed (ps)         -482             -23.5
+TNS (ns)                           -512.7           -0.066
+Failing endpoints                  5,256            6
+Synthesized cells / flops          38,709 / 8,704   36,255 / 11,687
+Utilization                        62.7%            65.3%
+Ingress far / near (cycles)        7 / 6            8 / 7
+Egress pop to pin (cycles)         5                5
+drain_tbps (testbench)             2.8683           2.8683
+=================================  ===============  ===============
 
 The remaining misses are the spine pins into their pin registers (-23.5 ps on
 spine_header, -8.6 on spine_data), which have no logic: the placer pulls the

@@ -97,6 +97,7 @@ lib = { slow = "build/a2a_engine/views/a2a_partition_slow.lib", typical = "build
 model = [
   "rtl/a2a_pkg.sv",
   "rtl/partition/a2a_ecc_pkg.sv",
+  "rtl/cells/a2a_clock_gate.sv",
   "rtl/memory/a2a_bank.sv",
   "rtl/memory/a2a_sram_256x128.sv",
   "rtl/memory/a2a_sram_256x32.sv",
