@@ -9,12 +9,16 @@ hazards.
 Only faults that could be shown with a failing case were kept.
 DR-01 to DR-13 came from that review.
 DR-14 to DR-18 came from a second reading of the plan against the requirements,
-and DR-19 onwards from writing the specification against the RTL as built.
+DR-19 to DR-26 from writing the specification against the RTL as built, and
+DR-27 onwards from the first placements of both levels (runs P1 and E1 of the
+run table).
 Every fix below is in the specification.
 
-Testbench runs are named by their plusarg (+test=NAME).
+Testbench runs are named by their plusarg (+test=NAME), and every one of them
+passes on the RTL in the CI run.
 The two Murphi models are the message model and the pipeline model (make model).
-Layout runs are named by level and stage.
+Layout runs are named by their ID in the run table (runs/table.rst).
+No bench run has been made on a synthesized or placed netlist yet.
 
 Severity is serious when data, a link or the sign-off result would be lost, and
 moderate when the plan would fail a target or a check but no data is at risk.
@@ -39,7 +43,9 @@ moderate when the plan would fail a target or a check but no data is at risk.
        Every 1687 output into the core is inactive while the TAP is in
        Test-Logic-Reset.
        BIST waits for an idle data path and clears the column table at its end.
-     - +test=random_tap_state, netlist simulation from an all-ones start state
+     - +test=tap_random (core reset ends with every start bit set and the TAP
+       in a random state), netlist simulation from an all-ones start state (not
+       run yet)
    * - DR-02
      - serious
      - Several sources send their first beat of a new collective to one
@@ -49,7 +55,8 @@ moderate when the plan would fail a target or a check but no data is at risk.
        completes, and slots leak until the engine deadlocks.
      - At most one allocation per partition and cycle.
        Other misses on that ID take the same slot, and misses on other IDs retry.
-     - pipeline model, +test=same_cycle_miss
+     - pipeline model, +test=same_cycle (all eight first beats of a new ID in
+       one partition and cycle, then misses on two IDs in one cycle)
    * - DR-03
      - serious
      - With the egress output register moving on a registered egress_ready, a
@@ -57,7 +64,8 @@ moderate when the plan would fail a target or a check but no data is at risk.
        falls loses a beat.
      - The output register moves on the raw egress_ready behind a two-entry
        skid, and only the prefetch credit uses a registered copy.
-     - +test=ready_toggle
+     - +test=ready_random (egress_ready random in every cycle, scoreboard on
+       every beat)
    * - DR-04
      - moderate
      - A round-robin bank choice that only skips the draining bank can pick a
@@ -67,7 +75,8 @@ moderate when the plan would fail a target or a check but no data is at risk.
        is not draining.
        The slot keeps its column-in-bank index.
      - pipeline model (the variant that only skips the draining bank stalls
-       but breaks nothing), +test=skew_wrap
+       but breaks nothing), +test=skew (one slow source holding old columns
+       open)
    * - DR-05
      - serious
      - core_rst_n alone hands a fresh set of credits to a partner that still
@@ -89,7 +98,8 @@ moderate when the plan would fail a target or a check but no data is at risk.
        collective before the next.
        Each parser keeps the current ID and a 64-bit position mask, and drops
        and counts a repeat or an unexpected ID.
-     - message model, +test=sequence_errors
+     - message model, +test=drops (repeated, late, early and wrong-source
+       beats among good traffic, checking DROP_COUNT and that traffic goes on)
    * - DR-07
      - serious
      - A column marked complete when its last beat is granted is read by an idle
@@ -98,7 +108,8 @@ moderate when the plan would fail a target or a check but no data is at risk.
      - The written mask is set at the grant, and the column becomes complete
        only once the last write has been captured by the macro.
      - pipeline model (completion at the grant alone passes there, by one
-       cycle, because of the DR-14 reservation), +test=idle_drain
+       cycle, because of the DR-14 reservation), +test=single (one collective
+       at a time into an idle engine)
    * - DR-08
      - serious
      - A lockup latch on each partition chain's scan out releases data at the
@@ -124,8 +135,9 @@ moderate when the plan would fail a target or a check but no data is at risk.
        start at X, so March fails all 96 macros on them.
      - Our own behavioural model of each macro, in which a write replaces the
        word, is used in every simulation and as the sign-off macro model.
-     - +test=bist on RTL and on the final netlist, with one run that injects a
-       stuck bit and must flag exactly that macro
+     - +test=bist on the RTL, and again with +sram_stuck on one macro, which
+       must flag exactly that macro.
+       BIST on the final netlist is not run yet.
    * - DR-11
      - serious
      - If the top balances the partition clock pins against its own registers,
@@ -142,7 +154,8 @@ moderate when the plan would fail a target or a check but no data is at risk.
      - FIFOs move to each link's band and are sized from the credit round trip.
        The top is planned at about 24,000 synthesized cells plus about 14,000
        repeaters and clock buffers.
-     - top synthesis and placement cell counts in the run table
+     - runs E2 and E3: 40,700 synthesized cells and 37,301 repeaters, well
+       above this estimate but inside the sign-off ceiling of 60,000 cells
    * - DR-13
      - moderate
      - About 3,400 wires cross the 109 um strip beside the hub.
@@ -159,8 +172,13 @@ moderate when the plan would fail a target or a check but no data is at risk.
      - The drain reserves its bank one cycle before its first read, and from
        then the arbiter grants no write to that bank until the column's last
        read.
-     - pipeline model (the variant without the reservation fails),
-       +test=bank_collision
+     - The RTL assertion no_read_write_collision in
+       rtl/partition/a2a_write_path.sv fires on a read and a write to one bank
+       in one cycle, and it is live in every bench run.
+       The pipeline model's variant without the reservation (no_drain_reserve)
+       gives the counterexample.
+       +test=skew builds the case, but the bench doesn't count it (see the
+       note below the table).
    * - DR-15
      - serious
      - The engine returns its FIFO's credits straight after core reset.
@@ -168,7 +186,8 @@ moderate when the plan would fail a target or a check but no data is at risk.
        pulses, never sends, and the link stays dead.
      - The first credit is held back 64 cycles after core reset, and partners
        must be counting credits by then.
-     - message model, +test=resets (partner leaving reset late within the hold-off)
+     - message model (variant credits_before_partner fails), +test=resets
+       (partners leaving reset up to 60 cycles late)
    * - DR-16
      - serious
      - After power-up the TAP can sit in a state from which the first TCK edge of
@@ -178,7 +197,8 @@ moderate when the plan would fail a target or a check but no data is at risk.
      - A core-domain arm flag, cleared by core reset, is set only after the
        core has seen a synchronized Test-Logic-Reset indication.
        An edge starts BIST only while the flag is set.
-     - +test=random_tap_state (TAP reset after power-up starts nothing)
+     - +test=tap_random (a TAP reset after power-up, in traffic, starts
+       nothing)
    * - DR-17
      - serious
      - The partitions own M1 to M6, so a parser-to-hub wire routed over them on
@@ -201,7 +221,8 @@ moderate when the plan would fail a target or a check but no data is at risk.
      - Each reset is synchronized into the other domain, and both halves stay
        cleared until both resets have ended.
        An access during core reset waits and is performed once after it.
-     - +test=resets (each reset in every cycle of a transfer), +test=register_port
+     - +test=resets (each reset at its minimum length in every cycle of a
+       transfer), +test=registers (accesses during core reset)
    * - DR-19
      - moderate
      - The arm flag of DR-16 is cleared by every core reset.
@@ -210,10 +231,10 @@ moderate when the plan would fail a target or a check but no data is at risk.
        start from the TAP is ignored without any error.
      - No change to the design, because arming on any earlier indication would
        reopen DR-16.
-       The interface and the integration notes require a TAP reset that ends
-       after core reset ends before BIST is started from the TAP.
-     - +test=random_tap_state (start bits toggled after core reset without a
-       TAP reset start nothing)
+       The interface requires a TAP reset that ends after core reset ends
+       before BIST is started from the TAP.
+     - +test=tap_random (start bits toggled after core reset without a TAP
+       reset start nothing)
    * - DR-20
      - moderate
      - The throughput goal at 0.714 ns is 99.88% of one beat per cycle on every
@@ -223,7 +244,7 @@ moderate when the plan would fail a target or a check but no data is at risk.
      - The drain stages the next complete column, reserving its bank, while the
        current one makes its 62nd read, and starts reading it right after the
        current column's last read.
-     - +test=workload (FIGURE drain_tbps)
+     - +test=workload: 2.8683 Tb/s in the CI run
    * - DR-21
      - moderate
      - Each partition's done and fail bits cross from core_clk into tck through
@@ -247,7 +268,9 @@ moderate when the plan would fail a target or a check but no data is at risk.
        The credit rule forbids the case, DROP_COUNT shows it, and core reset,
        which is also the link reset, recovers.
        The interface states the outcome.
-     - no run yet
+     - No bench run sends into a full FIFO.
+       +test=resets sends beats before the first credit, which are ignored,
+       not dropped.
    * - DR-23
      - moderate
      - At NUM_BANKS = 2 the next column is allocated while the other bank still
@@ -257,7 +280,9 @@ moderate when the plan would fail a target or a check but no data is at risk.
      - None.
        The design is built and signed off at NUM_BANKS = 4, which drains a beat
        every cycle, and 2 banks are not rated.
-     - +test=workload at the default size
+     - +test=workload at the default size.
+       The 0.69 figure comes from a simulation of the partition alone, not
+       from the bench.
    * - DR-24
      - serious
      - A partition that leaves reset before its parser, or before the hub's pop
@@ -269,6 +294,7 @@ moderate when the plan would fail a target or a check but no data is at risk.
      - Every branch of the registered reset tree is released at the same edge,
        and a partition's pops leave a cycle after that edge.
      - message model (variant partition_release_first fails), +test=resets
+       (every pair carries traffic after each core reset)
    * - DR-25
      - moderate
      - The sequence check takes the ID of the first beat after reset.
@@ -277,18 +303,84 @@ moderate when the plan would fail a target or a check but no data is at risk.
      - None, because the engine can't tell a bad first beat from a good one.
        Partners reset with the engine, so the case is a partner fault, and
        DROP_COUNT shows it.
-     - no run yet
+     - +test=drops checks only that a first beat with a wrong source field
+       does not set the ID.
+       No run sends a bad first beat with the right source field.
    * - DR-26
      - moderate
      - The spine hops were planned at 0.42 to 0.55 ps per um.
-       At first placement the broadcast nets took 0.9 to 1.2 ps per um, because
+       In run E2 the broadcast nets took 0.9 to 1.2 ps per um, because
        the hub is the last of five sinks and repair taps a partition pin every
        other repeater (link 0, 404 um, 475 ps).
        A 600 um hop at that rate does not fit a cycle, and the partition's
        543 ps spine budget assumed the planned rate.
      - Open.
-       The placed top meets timing on its hops today (+78 ps parser to hub),
-       and the partition's spine pins now go straight into pin registers.
+       Run E2 meets its hops (+78 ps parser to hub), and run E3 meets timing
+       at placement on the partition views of run P2.
+       The partition's spine pins now go straight into pin registers, and run
+       P2 still misses there by 23.5 ps because the placer pulls those
+       registers 140 to 164 um in from the west edge.
        Routed timing decides whether the hop lengths or the spine budget must
        change.
-     - top placement and routing timing, flat timing across the hierarchy
+     - runs E2, E3 and P2 at placement.
+       Routing and flat timing across the hierarchy are not run yet.
+   * - DR-27
+     - serious
+     - The scan-mode clock mux, written as a conditional assignment, was
+       built by synthesis as an OA222 with a consensus term.
+       core_clk then reached the cfg_clk and tck registers with scan_mode held
+       at 0, case analysis could not cut it, and run E1 timed the TAP and
+       register port at 714 ps (WNS -7,543 ps).
+     - The mux is built from two fixed kit cells, an inverter on the select
+       and an AO22, so case analysis on scan_mode disables the core_clk arc.
+       Like any gate mux it can glitch, so scan_mode may change only while
+       cfg_clk and tck are stopped.
+     - run E2 (tdo path with 1.6 ns of slack in the tck domain); every bench
+       run simulates the kit cells of the mux
+   * - DR-28
+     - moderate
+     - BIST start, done and fail and the ECC events crossed 400 to 660 um
+       between the south-end units and the far partitions in one cycle.
+       Run E1, with the clock-mux leak blocked, missed by 288 ps on them.
+     - Every signal between band p and the south end passes p + 1 relay
+       registers, one per band, so band p is p cycles further away each way
+       than band 0.
+       done and fail of one partition pass the same number of registers, so
+       DR-21 still holds.
+     - run E2 (worst relay register +98.5 ps), +test=bist and +test=registers
+       with the longer paths
+   * - DR-29
+     - moderate
+     - Run P1 missed by 482 ps: the BIST select fanned out to every bank
+       register, the spine inputs drove the entry enables directly, and the
+       one-cycle lookup held 16 ID compares.
+     - Pin registers on the spine inputs, the ID compared with the slot IDs
+       while the beat sits in them (the match vector travels with the entry),
+       check bytes computed at the input buffer, per-bank copies of the BIST
+       controls, clock-gated entries.
+       Ingress latency grows by a cycle to 8 (far) and 7 (near), and the
+       allocator opens at most one slot every two cycles.
+     - run P2 (WNS -23.5 ps), make latency, +test=same_cycle and
+       +test=workload (rate unchanged at 2.8683 Tb/s)
+
+The DR-14 case needs a write granted to a bank in the last cycle before the
+drain reserves it, for another live column of that bank.
+No bench run counts such writes, so a scratch monitor bound to every partition
+(not part of the repository) counted the writes that reach a bank's input
+register while the drain holds that bank reserved.
+Every one of them was granted in the cycle before the reservation.
+
+==================  ====================================  ===================
+Run (seed 1)        Such writes, partitions 0 to 7        Bench result
+==================  ====================================  ===================
++test=skew          3 3 1 2 1 0 0 1 (11 in all)           pass
++test=ready_random  1 in partition 7                      pass
++test=tap_random    1 in partition 5                      pass
+every other run     none                                  pass
+==================  ====================================  ===================
+
+Seeds 2 and 3 of +test=skew gave 4 and 10.
+In every one of these runs no_read_write_collision held (the simulator stops
+on a failed assertion) and the scoreboard found every column intact.
+The case therefore rests on the skew run's traffic, and a change to that
+traffic could lose it without any run failing.

@@ -5,10 +5,9 @@ Taupo-A2A integration notes
 The engine is one hard block, a2a_engine, of about 363 x 1,090 um, with eight
 copies of the hardened partition a2a_partition inside.
 The switch places four engines, one for each group of eight ranks.
-These notes are a first version, written from the specification before the
-first routed layout.
-The figures in them are planned figures until the run table in runs/ gives
-measured ones.
+Both levels are placed at full size (runs P2 and E3 of the run table), but
+nothing is routed yet, so the figures on size, timing and power below are
+planned figures, and the hand-off views do not exist yet.
 
 Clocks
 ======
@@ -57,14 +56,17 @@ What the chip must provide
   send, because that beat sets the link's current ID.
   One beat sent without a credit, or a bad first beat, stops its link until the
   next core reset.
-* A TAP reset after power-up, and again after every core reset, that ends after
-  core reset has ended, before BIST is started from the TAP.
+* A TAP reset after every core reset before BIST is started from the TAP, as
+  the Taupo-A2A interface document, section Core side rules, requires.
   A start without it is ignored.
 * A register host that waits for reg_ack before its next request, and that
   makes no request in the first two cfg_clk cycles after cfg_rst_n is released.
 * cfg_clk and tck held low during scan shift and capture, when core_clk clocks
-  their domains, and stopped whenever scan_mode changes, because the scan-mode
-  clock muxes are gates and can glitch.
+  their domains.
+* scan_mode changed only while cfg_clk and tck are stopped.
+  The scan-mode clock muxes are built from an inverter and an AO22 kit cell,
+  and like any gate mux they can glitch if the select changes while both
+  clocks run.
 * One shift period between scan_en falling and the capture pulse.
 * The manufacturer field of the IDCODE (bits 11 to 1, now 0), if the chip's
   boundary-scan description needs one.
@@ -91,6 +93,8 @@ scan_mode, scan_en, scan_in, scan_out                        2.5 ns  shift, capt
 core_rst_n and cfg_rst_n are asynchronous and carry no budget.
 Every ingress input reaches a flop after at most one gate, and every egress
 output comes from a flop through the top's edge buffer.
+At placement the top meets these budgets at the slow corner in func mode (run
+E3); the other modes, hold and the fast corner are not timed yet.
 
 Pins
 ====
@@ -126,7 +130,10 @@ when the sequencer starts BIST on all 96 macros at once.
 Views
 =====
 
-The Makefile builds these views of each level.
+The hand-off will hold these views of each level.
+Today the flow writes only the partition's abstract and its Liberty models at
+the slow, fast and typical corners, from the placed partition, for the top's
+own placement.
 
 =================  =====================================  =====================================
 View               a2a_partition                          a2a_engine

@@ -183,9 +183,11 @@ Offset      Name               Access  Reset        Fields
 RC means that a read returns the count and that a write of any value clears it.
 The counters saturate at 0xFFFF.
 Events from band p pass p + 1 relay registers, so a drop on link p reaches its
-counter p + 3 core cycles after the beat was in the parser's input register.
-A read returns the registers as they stand one core cycle after the core
-performs the access.
+counter p + 3 core cycles after the cycle in which the beat was in the parser's
+input register, and is counted at the end of that cycle.
+A write takes effect in the core cycle in which the core performs the access.
+A read returns the registers as they stand one core cycle later, because the
+read data is selected behind a register.
 Unused bits read 0.
 
 ==========  =====================================================================================================
@@ -446,8 +448,11 @@ Partition ports
 The partition is placed eight times.
 Its west and east ports connect to the spine and the egress link, and its south
 ports to the top's control logic.
-Every west or east input reaches a flop through at most one gate, and every
-west or east output comes straight from a flop.
+spine_data, spine_header (collective ID and chunk beat), spine_valid and
+egress_ready reach a flop with no logic in front of it, except the output
+register's input multiplexer for egress_ready, and every west or east output
+comes straight from a flop.
+The other spine_header bits are not used.
 
 ===============  ===  =====  ====  ===============================================================
 Port             Dir  Width  Edge  Function

@@ -68,19 +68,17 @@ source field.
 Because of the sequence check the partitions only ever see first copies of
 beats of live collectives, and an ID comes back only 128 collectives later,
 far beyond the 16 column slots of a partition.
-The check trusts the first beat after reset.
-If that beat is bad, its ID becomes the current one, and the link drops every
-good beat until the next core reset.
+The check trusts the first beat after reset, and it can't tell a beat 128 or
+more collectives late from a good one.
+Both are partner faults (DR-25), and their outcome at the pins is given in the
+Taupo-A2A interface document, section Ingress link.
 
-Note what a beat sent without a credit does.
-If it finds the FIFO full it is dropped and counted, but the sequence state is
-left alone, so its position is never filled.
-The link's current collective then never completes at the parser, and every
-later beat of that link is dropped until core reset.
-The columns of that collective stay open in every partition, so the engine
-stalls once the slots run out.
-A partner that keeps to the credits can't cause this, and core reset, which is
-also the link reset, clears it.
+A beat sent without a credit that finds the FIFO full is dropped as well, but
+the sequence state is left alone, so its position is never filled.
+The link's collective then never completes, and its columns stay open in every
+partition until the slots run out (see the design review, DR-22).
+The outcome at the pins is given in the Taupo-A2A interface document, section
+Ingress link.
 
 Data path
 =========
@@ -169,18 +167,14 @@ Credits
 
 There are two credit loops.
 
-On the ingress link the engine returns one credit pulse for every beat that
-leaves the FIFO (or passes it by) and for every beat that the sequence check
-drops.
-A beat dropped because the FIFO was full returns nothing, since it was sent
-without a credit.
-When two credits fall due in one cycle, the second goes out in the next cycle.
-After core reset the engine waits 64 core cycles (the credit hold-off) and then
-returns 4 credits on consecutive cycles.
+On the ingress link a credit goes back to the partner as soon as the beat
+that used it leaves the parser's FIFO or is dropped by the sequence check.
+The rules at the pins, including the 64-cycle credit hold-off after core reset,
+are given in the Taupo-A2A interface document, section Ingress link.
 The hold-off lets a partner that leaves reset a little after the engine be
 counting before the first pulse arrives.
-Ingress valid is ignored up to and including the cycle of the first credit
-pulse.
+When two credits fall due in one cycle, an owed count holds the second for
+the next cycle.
 
 The FIFO depth follows from the credit round trip.
 A credit pulse is at the pin in cycle k, the partner registers it and sends in
@@ -196,14 +190,21 @@ The parser keeps a 2-bit count per destination, zero after reset.
 It is loaded by the pops that each partition sends once its own reset has ended,
 two for every source, and a credit is usable in the cycle after its pop reaches
 the parser's pop register.
-Reset skew between the hub and a partition therefore can't lose or invent a
-credit.
+A partition that leaves reset after its parser and the hub therefore can't
+lose or invent a credit, and the reset tree rules out the other order (see
+Resets).
 A pop and a beat sent to the same destination in one cycle leave the count
 unchanged.
 
-The loop from a parser through a partition and back takes about eight cycles
-(a cycle more for a far partition), so one pair sustains about 0.22 to 0.25 beat
-a cycle.
+The loop is 7 cycles for a near partition, from the cycle in which a beat sits
+in the parser's output register to the first cycle in which the credit it
+returns can put the next beat there.
+The partition grants the beat three cycles later and raises its pop in the
+next cycle, and the pop then passes the parser's pop register and its credit
+count.
+A far partition adds the hub register each way, 9 cycles.
+One pair alone therefore carries at most 2 beats in 7 or 9 cycles (0.29 or
+0.22 beat a cycle).
 This is why the rated throughput needs traffic that spreads a source's
 consecutive beats over destinations (see Throughput).
 
@@ -222,7 +223,10 @@ A new slot reaches the match vectors of the waiting entries one cycle after it
 is opened, so a head with the new ID still misses in that cycle, and the
 allocator opens no slot then.
 That head joins the slot a cycle later, and misses on other IDs retry two
-cycles after an allocation.
+cycles after an allocation, so the allocator opens at most one slot every two
+cycles.
+A collective takes 64 cycles or more to arrive at a partition, so this costs
+the rated workload nothing.
 Without this rule, several sources that start a new collective in the same
 cycle would each open a slot, the 64 beats would split across slots and none
 would complete.
@@ -351,9 +355,10 @@ The rated figure is measured on the destination-rotating order.
 Beat k of source s goes to destination (s + k) mod 8, so in every cycle each
 partition receives one beat, every beat of a collective lands in one column
 of one bank, and the previous column drains from another bank.
-The testbench's workload run sends that order with egress_ready held high and
-prints FIGURE drain_tbps, the beats drained on all eight links times 256 bits
-over a steady window of at least 2,000 cycles.
+The testbench's workload run (+test=workload) sends 40 collectives in that
+order with egress_ready held high and prints FIGURE drain_tbps, the beats
+drained on all eight links times 256 bits over a steady window of at least
+2,000 cycles.
 The goal is at least 2.865 Tb/s, which is 99.88% of the figure at 0.714 ns.
 In a 2,000-cycle window of 16,000 beat slots at most 18 may be empty, so a
 single idle cycle per column on every link (64 beats in 65 cycles, 2.824 Tb/s)
@@ -363,12 +368,23 @@ NUM_BANKS = 2 does not reach the rated figure.
 There the next column is allocated while the other bank is still draining, so
 it lands in the bank whose column drains next, and its writes stop for that
 drain.
-A partition then drains about 0.69 beat a cycle in simulation.
+A partition then drains about 0.69 beat a cycle in a simulation of the
+partition alone.
 
 Chunk-major orders, in which a source sends its eight beats for one destination
-back to back, are limited by the two pair credits to about a quarter of a beat a
-cycle per source.
-The bench reports them, but they are not a target.
+back to back, are limited by the two pair credits (see Credits).
+The chunk_major run reports them, but they are not a target.
+
+============================  =================  ===========  ==========
+Figure                        Run                Goal         CI run
+============================  =================  ===========  ==========
+drain_tbps                    +test=workload     2.865 Tb/s   2.8683
+chunk_major_drain_tbps        +test=chunk_major  none         0.8329
+============================  =================  ===========  ==========
+
+The workload figure is the full rate at 0.714 ns, with no empty beat slot in
+the window.
+The chunk-major figure is 0.29 beat a cycle per link.
 
 Pipeline and latency
 ====================
@@ -397,10 +413,23 @@ Cycle  Ingress (far partition)                             Egress
 
 A beat for a near partition skips the hub register and is written one cycle
 earlier, in cycle 7.
-The far path takes 8 cycles against the limit of 9, and the egress path 5
-against 7.
 A beat that waits in the parser's FIFO adds one cycle for each cycle it waits.
-The project's latency check measures both in the simulator without contention.
+make latency measures both paths in the simulator without contention
+(scripts/latency/latency_tb.sv), from link 0 to partitions 7 (far) and 1
+(near).
+The testbench's single run also measures the whole path, from the last ingress
+beat of a collective to the first beat of its column at the egress pins.
+On the far path that is the last grant in cycle 6, the first read six cycles
+after it (see Drain order) and five egress cycles.
+
+=================================  ========  =====  =============================
+Latency (core_clk cycles)          Measured  Limit  Run
+=================================  ========  =====  =============================
+ingress, far partition             8         9      make latency, in the CI run
+ingress, near partition            7         9      make latency, in the CI run
+egress, pop to east pin            5         7      make latency, in the CI run
+last ingress beat to first egress  17        none   +test=single, in the CI run
+=================================  ========  =====  =============================
 
 The partition's pin registers cost a cycle that the first plan did not have,
 and the read side saves one.
@@ -415,14 +444,24 @@ The register port is a 32-bit request/acknowledge port on cfg_clk.
 Its protocol and map are in the Taupo-A2A interface document.
 
 The cfg half captures an access and raises a request level.
-The core half sees it through a synchronizer, copies the access, performs it on
-the register file in the next cycle and raises an acknowledge level that holds
-the read data.
+The core half sees it through a synchronizer, copies the access and performs it
+on the register file in the next cycle, the access cycle.
+A write takes effect in the access cycle.
+For a read, the address is decoded into one-hot selects at the end of the
+access cycle, and the read data, an AND-OR of those selects, is captured one
+core cycle later.
+The acknowledge level rises after the access cycle.
+The cfg half can't sample the read data before its third cfg_clk edge after
+that, so the extra core cycle is hidden, and it took the decode off the
+timing path (run E2).
 The cfg half then pulses reg_ack, drops the request, and the core half drops the
 acknowledge.
 Address, write data and read data are held stable while their request or
 acknowledge is high and are sampled under it.
-Drop and ECC events reach the counters through two relay registers.
+The timing that software sees, including the cycle whose values a read
+returns, is given in the Taupo-A2A interface document, section Registers.
+Drop and ECC events from band p reach the counters through the band relays
+(see Engine outline).
 
 Each half sees the other's reset through a synchronizer and keeps its half of
 the handshake cleared while the other is in reset.
@@ -463,8 +502,9 @@ and 5 egress buffer entries.
 Each scan-mode clock mux is built from two fixed kit cells (an inverter and an
 AO22), so that case analysis on scan_mode can cut the core_clk arc in the
 functional modes.
-Like any gate mux it can glitch, so scan_mode may change only while cfg_clk and
-tck are stopped.
+Like any gate mux it can glitch if its select changes while both clocks run,
+which gives the chip the rule on scan_mode in the Taupo-A2A integration notes,
+section What the chip must provide.
 In scan_mode the macros' chip enables are held off.
 
 BIST
@@ -491,9 +531,11 @@ A run goes like this:
    completion queue are cleared, because March has overwritten the banks.
    Allocation resumes in the next cycle.
 
-From an idle partition bist_done rises 2,566 cycles (1.83 us) after bist_start.
+From an idle partition bist_done rises 2,566 cycles (1.83 us) after bist_start,
+2,560 operations and the 4-cycle flush after the start cycle, measured in a
+simulation of the partition alone.
 In traffic the run first waits for the open columns, which took 2,640 to 3,300
-cycles in simulation.
+cycles in the same simulations.
 While the allocator is held, beats of new collectives wait in the input buffers
 and their pops stop.
 If an open column never completes, because a source stops in the middle of a
@@ -531,7 +573,10 @@ instruction register (to IDCODE) and of every network flop, and which crosses
 into core_clk.
 
 The BIST sequencer turns start bits into one-cycle bist_start pulses for the
-chosen partitions and brings bist_done and bist_fail back through two registers.
+chosen partitions.
+The pulse for partition p and that partition's bist_done and bist_fail on the
+way back each pass p + 2 registers, the band relays and one register in the
+sequencer (see Engine outline).
 Its running flag for a partition is set by the start pulse and cleared once
 done has been seen low and then high again.
 Core reset clears done, fail and running.
@@ -560,9 +605,8 @@ Three rules keep such a state from acting on the core:
 The third rule is needed because the first TCK edges of the TAP reset itself can
 pass through Update-DR and load random shift contents into the start bits
 before the TAP reaches Test-Logic-Reset.
-Since every core reset clears the flag, BIST can be started from the TAP only
-after the TAP has passed through Test-Logic-Reset since the last core reset (or
-is still in it when core reset ends).
+Its cost is that BIST needs a TAP reset after every core reset, a rule given in
+the Taupo-A2A interface document, section Core side rules.
 
 Clocks and modes
 ================
@@ -635,6 +679,12 @@ p), one for the hub, one for the register port's core half and one for the BIST
 sequencer.
 Every branch enters reset at the third core_clk edge that samples core_rst_n low
 and leaves it at the third edge that samples it high.
+The release order matters: no partition may leave reset earlier than its
+parsers and the hub's pop return register, because a partition pops every
+input buffer entry once right after its release, and a pop that reaches a
+parser still in reset is lost, leaving that pair one credit short (DR-24).
+Releasing every branch at the same edge meets this, since a partition's first
+pops leave a cycle after that edge.
 Synthesis must keep these registers apart, one per band, for the floorplan.
 One edge with its rst_n low clears a partition, so the partition itself needs
 only one cycle.
@@ -712,9 +762,11 @@ Macro    Count  Size (um)     Area (um2)
 At 63% utilization (cells, taps and macros over the core, as the placer
 reports it) the partition has 0.63 x 31,250 - 12,640 = 7,050 um2 for cells.
 The estimate is 38,000 cells, which asks for 0.19 um2 a cell on average.
-At first placement the partition had 36,255 synthesized cells (11,687 flops,
-most of them the spine pin registers and the input buffer entries) and a
-utilization of 65.3%, inside the 63% +- 3 that the floorplan check allows.
+Run P2 synthesized the partition to 36,255 cells (11,687 flops, most of them
+the spine pin registers and the input buffer entries) and placed it at 65.3%
+utilization, inside the 63% +- 3 that the floorplan check allows.
+The first placement, run P1, had 38,709 cells and 8,704 flops at 62.7%, before
+the pin registers were added and the entries were clock-gated.
 
 The macros stand in one row along the north edge, in R0 and MY orientation, in
 pairs that face a common pin channel (the macro pins are on one short side, on
@@ -745,10 +797,15 @@ That leaves a west strip of 363 - 250 - 4 = 109 um.
 
 The top was planned at about 24,000 synthesized cells, plus about 13,000 spine
 repeaters and 1,000 clock buffers from placement.
-Synthesis of the top with the partitions as black boxes gives about 40,700
-cells (18,414 registers).
-About 7,600 of them are small inverters, because the library's flops have only
-an inverted output and synthesis keeps every register in its own polarity.
+Synthesis of the top with the partitions as black boxes gives 40,700 cells
+and 18,414 flops (runs E2 and E3), and placement adds 37,301 repeaters (run
+E3).
+Most of the excess over the plan is small inverters, because the kit's scan
+flops have only an inverted output and synthesis keeps every register in its
+own polarity.
+The parsers' FIFO read multiplexers, which the plan's estimate left out, add
+the rest, and the spine needs more repeaters than planned because every spine
+wire taps a partition pin every other repeater.
 
 The strip holds each parser in its partition's band, the spine hub at
 mid-height, the register port, TAP and BIST sequencer at the south end, and the
@@ -767,15 +824,22 @@ The longest hop, from parser 0 to the hub or from the hub to partition 7, is
 under 600 um.
 We planned on 0.42 to 0.55 ps per um with repeaters at the slow corner, at most
 about 330 ps of the 714 ps cycle.
-At first placement the broadcast nets took 0.9 to 1.2 ps per um, because the
+In run E2 the broadcast nets took 0.9 to 1.2 ps per um, because the
 hub is the last of five sinks and repair taps a partition pin every other
 repeater (link 0, 404 um, took 475 ps).
-The placed top still met timing on those hops, but a 600 um hop at that rate
-would not fit a cycle (see the design review, DR-26).
+The placed top still met timing on those hops (+78 ps parser to hub), but a
+600 um hop at that rate would not fit a cycle (see the design review, DR-26).
 
-Status between the south-end units and band p (BIST start, done and fail, ECC
-events, drop pulses and the released flags) passes p + 1 relay registers, one
-per band from band 0 up, each reset from its own band's reset register.
+Every signal between the south-end units and band p (BIST start, done and
+fail, ECC events, drop pulses and the released flags) passes p + 1 band relay
+registers (a2a_band_relay), one per band from band 0 up, each reset from its
+own band's reset register.
+Band p is therefore p cycles further away than band 0 in each direction.
+A direct wire from the south end to partition 7 crosses up to 660 um, which
+missed the cycle by 288 ps in run E1 (DR-28).
+In run E2 the placer spread each relay chain over the strip instead of putting
+one register in each band, so the chains work as p + 1 short hops, and the
+worst relay register has 98.5 ps of slack.
 
 ===========  ==================================================================================================
 Engine edge  Pins
@@ -857,9 +921,13 @@ scan_en, scan_in, scan_out                south  3,100 ps   1,879 ps   the engin
 
 Every minimum delay is 0, which assumes that the top's shortest path only just
 covers the hold of its register.
-Every west or east input of the partition reaches a flop through at most one
-gate, and every such output comes straight from a flop, so the partition's
-shares are ample.
+The spine inputs go straight into pin registers, egress_ready reaches the
+output register through its input multiplexer alone, and every west or east
+output comes straight from a flop, so the partition's shares are ample in
+principle.
+In run P2 the spine pins still missed by up to 23.5 ps with no logic on the
+path, because the placer pulled their registers 140 to 164 um in from the west
+edge, so the pin registers need a placement region.
 
 Protocol models
 ===============
@@ -927,16 +995,12 @@ the overlap) breaks nothing and costs throughput only.
 
 Writing the models fixed these points of the specification:
 
-* No partition may leave reset before its parsers and the hub's pop return
-  register, or its first pops are lost.
-  The reset tree releases every branch at the same edge, and a partition's pops
-  leave a cycle after that.
+* The release order of the core reset tree (see Resets).
 * Collective IDs must outnumber the slots of a partition (128 against 16), or
   a source that runs ahead can hit an old open column of the same ID.
-* A bad beat sent as the very first beat after reset sets the parser's current
-  ID, and the link then drops every good beat until the next core reset.
-  The engine can't tell it from a good first beat, so it is a partner fault.
-  So is a beat 128 or more collectives late, which aliases a live ID.
+* A bad first beat after reset, and a beat 128 or more collectives late, are
+  partner faults that the sequence check can't catch (see Headers and
+  collectives).
 * Among misses in one cycle the lowest-numbered source allocates.
   A source misses at most once per collective, so no source starves.
 * The model's grant recheck also refuses a beat whose cell is already written.
