@@ -20,6 +20,9 @@ module a2a_engine_tb;
   localparam real TARGET_DRAIN_TBPS = 2.865;
   localparam real RATED_PERIOD_NS = 0.714;
   localparam int CHAIN_BITS = 160;
+  localparam int COLLISION_STEPS = 10;
+  localparam int COLLISION_COLUMNS = 5;
+  localparam int COLLISION_RELEASE_AFTER = 24;
 
   // Logic enters reset at the third edge that samples its pin low, so its outputs lag the pin by this many cycles
   localparam int CORE_RESET_SETTLE = 4;
@@ -36,6 +39,12 @@ module a2a_engine_tb;
     SELECT_DR, CAPTURE_DR, SHIFT_DR, EXIT1_DR, PAUSE_DR, EXIT2_DR, UPDATE_DR,
     SELECT_IR, CAPTURE_IR, SHIFT_IR, EXIT1_IR, PAUSE_IR, EXIT2_IR, UPDATE_IR
   } tap_state_t;
+
+  typedef struct {
+    longint unsigned cycle;
+    int link;
+    header_t header;
+  } sent_beat_t;
 
   typedef struct {
     bit seq_start;
@@ -236,6 +245,8 @@ module a2a_engine_tb;
   bit garbage_until_credit [NUM_RANKS];
   bit partners_hold = 1'b1;
   longint last_beat_to [NUM_RANKS];
+  bit logging_sends = 1'b0;
+  sent_beat_t sent_log [$];
 
   // Egress sink state
   int ready_mode [NUM_RANKS];
@@ -383,6 +394,7 @@ module a2a_engine_tb;
 
   function automatic void partner_step(int link);
     ingress_beat_t beat;
+    sent_beat_t sent;
     bit send = 0;
     bit credit_now;
 
@@ -418,6 +430,12 @@ module a2a_engine_tb;
         ingress_data[link] = beat.data;
         last_send_cycle[link] = cycle;
         last_beat_to[header_beat(beat.header) / BEATS_PER_CHUNK] = cycle;
+        if (logging_sends) begin
+          sent.cycle = cycle;
+          sent.link = link;
+          sent.header = beat.header;
+          sent_log.push_back(sent);
+        end
         void'(model.ingress(link, beat.header, beat.data));
       end
     end
@@ -1093,7 +1111,8 @@ module a2a_engine_tb;
     check_ecc_counters_zero("chunk-major");
   endtask
 
-  // Skewed sources with IDs wrapping past 127, then one slow source holding old columns open
+  // Skewed sources with IDs wrapping past 127, one slow source holding old columns open, then a late last beat
+  // that completes a column while a younger column in the same bank is being written
   task automatic test_skew();
     id_t first_id;
     power_up(1'b1);
@@ -1114,8 +1133,124 @@ module a2a_engine_tb;
     queue_traffic(8, first_id + id_t'(14), ORDER_ROTATING);
     wait_drained(30000, "slow source");
     set_senders(100, 1);
+    test_bank_collision(first_id + id_t'(22));
     check_drop_counters("skew");
     check_ecc_counters_zero("skew");
+  endtask
+
+  // The lagging source holds back its last beat of the oldest of five collectives. That beat goes to one
+  // partition, where all five columns stay incomplete and none drains, so the round-robin bank choice puts
+  // the fifth in the bank of the first. The beat is released while the fifth is being written there, one
+  // cycle later in each step, which moves the drain's first read across the younger column's writes.
+  task automatic test_bank_collision(id_t first_id);
+    beat_queue_t beats;
+    header_t held_header;
+    id_t oldest;
+    id_t younger;
+    int lagging;
+    int target;
+    int younger_sent;
+    int scanned;
+    int incomplete;
+    int relative;
+    int earlier;
+    int later;
+    int unsigned received_before [NUM_RANKS];
+    longint lagging_arrival;
+    longint younger_first;
+    longint start;
+    a2a_column open_columns [int unsigned];
+    string pattern;
+
+    set_sinks(READY_HIGH, 100);
+    set_senders(100, 1);
+    lagging = NUM_RANKS - 1;
+    for (int step = 0; step < COLLISION_STEPS; step++) begin
+      oldest = first_id + id_t'(COLLISION_COLUMNS * step);
+      younger = oldest + id_t'(COLLISION_COLUMNS - 1);
+      foreach (received_before[link]) received_before[link] = received[link];
+      sent_log.delete();
+      logging_sends = 1'b1;
+
+      // Five collectives from every source, the lagging source's last beat of the first held
+      for (int source = 0; source < NUM_RANKS; source++) begin
+        for (int index = 0; index < COLLISION_COLUMNS; index++) begin
+          beats = traffic.collective(source, oldest + id_t'(index), ORDER_ROTATING, -1, index == 0 ? cycle + 2 : 0);
+          if (source == lagging && index == 0) begin
+            beats[COLUMN_BEATS - 1].not_before = '1;
+            held_header = beats[COLUMN_BEATS - 1].header;
+          end
+          foreach (beats[k]) ingress_queue[source].push_back(beats[k]);
+        end
+      end
+      target = int'(header_beat(held_header)) / BEATS_PER_CHUNK;
+
+      // Wait until the younger column is well into its writes at the target
+      start = cycle;
+      younger_sent = 0;
+      scanned = 0;
+      while (younger_sent < COLLISION_RELEASE_AFTER) begin
+        @(negedge core_clk);
+        for (; scanned < sent_log.size(); scanned++) begin
+          if (header_id(sent_log[scanned].header) == younger && header_beat(sent_log[scanned].header) / BEATS_PER_CHUNK == target) younger_sent++;
+        end
+        if (cycle - start > 2000) begin
+          fail($sformatf("bank collision %0d: ID %0d never reached partition %0d", step, younger, target));
+          finish_run();
+        end
+      end
+
+      // All five columns open at the target, so nothing drains there yet
+      open_columns = model.columns[target];
+      incomplete = 0;
+      foreach (open_columns[index]) begin
+        if (open_columns[index].filled != COLUMN_BEATS) incomplete++;
+      end
+      if (incomplete != COLLISION_COLUMNS || open_columns.size() != COLLISION_COLUMNS) begin
+        fail($sformatf("bank collision %0d: %0d columns at partition %0d, %0d incomplete, before the late beat", step,
+                       open_columns.size(), target, incomplete));
+      end
+      if (ingress_queue[lagging].size() == 0 || ingress_queue[lagging][0].header != held_header) begin
+        fail($sformatf("bank collision %0d: held beat is not at the head of link %0d", step, lagging));
+        finish_run();
+      end
+      ingress_queue[lagging][0].not_before = cycle + longint'(step + 1);
+      wait_drained(20000, "bank collision");
+      logging_sends = 1'b0;
+
+      // Arrivals at the target relative to the late beat; the far half of the spine adds a cycle
+      lagging_arrival = -1;
+      younger_first = -1;
+      foreach (sent_log[index]) begin
+        if (sent_log[index].link == lagging && sent_log[index].header == held_header) begin
+          lagging_arrival = longint'(sent_log[index].cycle) + ((lagging < NUM_RANKS / 2) != (target < NUM_RANKS / 2));
+        end
+      end
+      earlier = 0;
+      later = 0;
+      pattern = "";
+      foreach (sent_log[index]) begin
+        if (header_id(sent_log[index].header) == younger && header_beat(sent_log[index].header) / BEATS_PER_CHUNK == target) begin
+          relative = int'(longint'(sent_log[index].cycle) + ((sent_log[index].link < NUM_RANKS / 2) != (target < NUM_RANKS / 2))
+                          - lagging_arrival);
+          if (younger_first < 0) younger_first = longint'(sent_log[index].cycle);
+          if (relative < 0) earlier++;
+          if (relative > 0) later++;
+          if (relative >= -4 && relative <= 4) pattern = {pattern, $sformatf(" %0d", relative)};
+        end
+      end
+      $display("bank collision %0d: source %0d completes ID %0d at partition %0d in cycle %0d, ID %0d open in the same bank since its first beat in cycle %0d, %0d beats in and %0d to come, beats of ID %0d within 4 cycles:%s",
+               step, lagging, oldest, target, lagging_arrival, younger, younger_first, earlier, later, younger, pattern);
+      if (earlier == 0 || later == 0) fail($sformatf("bank collision %0d: the late beat does not fall inside the writes of ID %0d", step, younger));
+
+      // Every beat out exactly once; the model has checked order and data
+      for (int link = 0; link < NUM_RANKS; link++) begin
+        if (received[link] - received_before[link] != COLLISION_COLUMNS * COLUMN_BEATS) begin
+          fail($sformatf("bank collision %0d: egress%0d gave %0d beats, expected %0d", step, link, received[link] - received_before[link],
+                         COLLISION_COLUMNS * COLUMN_BEATS));
+        end
+      end
+    end
   endtask
 
   // egress_ready random in every cycle
