@@ -5,6 +5,10 @@ source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] stack.tcl]
 
 set_dont_use [lsearch -all -inline -not -regexp $dont_use_cells {^(SDF|ICG|DLL)}]
+
+# Repeaters and repair buffers come from LVT. With SLVT allowed, the spine's
+# 37,000 repeaters took the top to 29% SLVT, over the specification's 25% cap.
+set_dont_use {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL HB*_ASAP7_75t_SL}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_max_fanout $max_fanout [current_design]
 
