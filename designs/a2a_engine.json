@@ -71,7 +71,6 @@
     "data": [],
     "plusargs": [
       "+test=workload",
-      "+test=chunk_major",
       "+test=skew",
       "+test=ready_random",
       "+test=same_cycle",
@@ -80,6 +79,7 @@
       "+test=registers",
       "+test=bist",
       "+test=bist +sram_stuck=u_partition5.gen_bank[2].u_bank.u_data_high.u_macro",
+      "+test=bist +sram_stuck=u_macro",
       "+test=tap_random",
       "+test=resets"
     ]

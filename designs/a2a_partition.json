@@ -56,7 +56,6 @@
     "instance": "dut.u_partition0",
     "plusargs": [
       "+test=workload",
-      "+test=chunk_major",
       "+test=skew",
       "+test=ready_random",
       "+test=same_cycle",
@@ -65,6 +64,7 @@
       "+test=registers",
       "+test=bist",
       "+test=bist +sram_stuck=u_partition5.gen_bank[2].u_bank.u_data_high.u_macro",
+      "+test=bist +sram_stuck=u_macro",
       "+test=tap_random",
       "+test=resets"
     ]

@@ -373,13 +373,13 @@ partition alone.
 
 Chunk-major orders, in which a source sends its eight beats for one destination
 back to back, are limited by the two pair credits (see Credits).
-The chunk_major run reports them, but they are not a target.
+The workload run reports them after its steady window, but they are not a target.
 
 ============================  =================  ===========  ==========
 Figure                        Run                Goal         CI run
 ============================  =================  ===========  ==========
 drain_tbps                    +test=workload     2.865 Tb/s   2.8683
-chunk_major_drain_tbps        +test=chunk_major  none         0.8329
+chunk_major_drain_tbps        +test=workload     none         0.8329
 ============================  =================  ===========  ==========
 
 The workload figure is the full rate at 0.714 ns, with no empty beat slot in

@@ -23,6 +23,9 @@ module a2a_engine_tb;
   localparam int COLLISION_STEPS = 10;
   localparam int COLLISION_COLUMNS = 5;
   localparam int COLLISION_RELEASE_AFTER = 24;
+  localparam int TABLE_SLOTS = MACROS_PER_PARTITION / 3 * COLUMNS_PER_BANK;
+  localparam int FULL_TABLE_COLLECTIVES = TABLE_SLOTS + 4;
+  localparam int FULL_TABLE_ROUNDS = 2;
 
   // Logic enters reset at the third edge that samples its pin low, so its outputs lag the pin by this many cycles
   localparam int CORE_RESET_SETTLE = 4;
@@ -62,8 +65,9 @@ module a2a_engine_tb;
   real period_ns = RATED_PERIOD_NS;
   string stuck_name = "";
   bit verbose = 0;
+  int stuck_count = 0;
   int stuck_partition = -1;
-  int stuck_macro = -1;
+  logic [MACROS_PER_PARTITION-1:0] stuck_macros [NUM_RANKS];
   longint unsigned cycle_limit = 400000;
 
   // Clocks and resets
@@ -247,6 +251,8 @@ module a2a_engine_tb;
   longint last_beat_to [NUM_RANKS];
   bit logging_sends = 1'b0;
   sent_beat_t sent_log [$];
+  bit id_known = 1'b0;
+  id_t next_id;
 
   // Egress sink state
   int ready_mode [NUM_RANKS];
@@ -292,7 +298,7 @@ module a2a_engine_tb;
     model = new();
     random = new(seed);
     traffic = new(random, seed);
-    traffic.clear_stuck_bits = (stuck_macro >= 0);
+    traffic.clear_stuck_bits = (stuck_count > 0);
     for (int link = 0; link < NUM_RANKS; link++) begin
       ingress_valid[link] = 1'b0;
       ingress_data[link] = '0;
@@ -339,36 +345,44 @@ module a2a_engine_tb;
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
     void'($value$plusargs("period_ns=%f", period_ns));
+    foreach (stuck_macros[partition]) stuck_macros[partition] = '0;
     if ($value$plusargs("sram_stuck=%s", stuck_name)) parse_stuck_name();
     $display("test %s, seed %0d, core_clk period %0.3f ns", test_name, seed, period_ns);
   endfunction
 
-  // Partition and macro index of +sram_stuck=NAME
+  // Macros whose paths end with +sram_stuck=NAME, matched as the macro models match it (u_macro names all 96)
   function automatic void parse_stuck_name();
-    int bank = -1;
-    int kind = -1;
-    for (int index = 0; index + 12 <= stuck_name.len(); index++) begin
-      if (stuck_name.substr(index, index + 10) == "u_partition") stuck_partition = stuck_name.getc(index + 11) - "0";
-    end
-    for (int index = 0; index + 6 <= stuck_name.len(); index++) begin
-      if (stuck_name.substr(index, index + 5) == "u_bank" && stuck_name.getc(index + 6) inside {["0":"9"]}) begin
-        bank = stuck_name.getc(index + 6) - "0";
+    string kinds [3] = '{"u_data_low", "u_data_high", "u_check"};
+    string partition_path;
+    bit match;
+    for (int partition = 0; partition < NUM_RANKS; partition++) begin
+      partition_path = $sformatf("a2a_engine_tb.dut.u_partition%0d", partition);
+      for (int macro = 0; macro < MACROS_PER_PARTITION; macro++) begin
+        match = ends_with($sformatf("%s.gen_bank[%0d].u_bank.%s.u_macro", partition_path, macro / 3, kinds[macro % 3]), stuck_name)
+             || ends_with($sformatf("%s.u_bank%0d.%s.u_macro", partition_path, macro / 3, kinds[macro % 3]), stuck_name);
+        stuck_macros[partition][macro] = match;
+        if (match) begin
+          stuck_count++;
+          if (stuck_partition < 0) stuck_partition = partition;
+        end
       end
     end
-    for (int index = 0; index + 9 <= stuck_name.len(); index++) begin
-      if (stuck_name.substr(index, index + 8) == "gen_bank[") bank = stuck_name.getc(index + 9) - "0";
-    end
-    for (int index = 0; index + 10 <= stuck_name.len(); index++) begin
-      if (stuck_name.substr(index, index + 9) == "u_data_low") kind = 0;
-      if (stuck_name.substr(index, index + 10) == "u_data_high") kind = 1;
-      if (stuck_name.substr(index, index + 6) == "u_check") kind = 2;
-    end
-    if (stuck_partition < 0 || stuck_partition >= NUM_RANKS || bank < 0 || kind < 0) begin
+    if (stuck_count == 0) begin
       $display("BENCH FAIL: cannot place macro %s", stuck_name);
       $finish;
     end
-    stuck_macro = bank * 3 + kind;
-    $display("stuck bit in partition %0d, macro %0d", stuck_partition, stuck_macro);
+    if (stuck_count == 1) begin
+      for (int macro = 0; macro < MACROS_PER_PARTITION; macro++) begin
+        if (stuck_macros[stuck_partition][macro]) $display("stuck bit in partition %0d, macro %0d", stuck_partition, macro);
+      end
+    end else begin
+      $display("stuck bit in %0d macros", stuck_count);
+    end
+  endfunction
+
+  function automatic bit ends_with(string text, string tail);
+    if (tail.len() == 0 || tail.len() > text.len()) return 0;
+    return text.substr(text.len() - tail.len(), text.len() - 1) == tail;
   endfunction
 
   // Link partners, egress sinks and port checks
@@ -535,6 +549,13 @@ module a2a_engine_tb;
     beat_queue_t beats;
     beats = traffic.collective(source, id, order, first_destination, not_before);
     foreach (beats[k]) ingress_queue[source].push_back(beats[k]);
+    id_known = 1'b1;
+    next_id = id + 1'b1;
+  endfunction
+
+  // The parsers take the first ID after core reset and then expect the next one, so later traffic continues it
+  function automatic id_t traffic_id();
+    return id_known ? next_id : id_t'(random32());
   endfunction
 
   function automatic void queue_traffic(int count, id_t first_id, int order);
@@ -605,6 +626,7 @@ module a2a_engine_tb;
     partners_hold = 1'b1;
     core_reset_fall_cycle = cycle;
     core_reset_fall_time = $realtime;
+    id_known = 1'b0;
     for (int link = 0; link < NUM_RANKS; link++) begin
       ingress_queue[link].delete();
       partner_in_reset[link] = 1'b1;
@@ -975,7 +997,7 @@ module a2a_engine_tb;
   endtask
 
   function automatic logic [MACROS_PER_PARTITION-1:0] expected_fail(int partition);
-    return (partition == stuck_partition) ? MACROS_PER_PARTITION'(1) << stuck_macro : '0;
+    return stuck_macros[partition];
   endfunction
 
   task automatic check_bist_results(input logic [NUM_RANKS-1:0] partitions, input string what);
@@ -1018,7 +1040,6 @@ module a2a_engine_tb;
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
-      "chunk_major": test_chunk_major();
       "skew": test_skew();
       "ready_random": test_ready_random();
       "same_cycle": test_same_cycle();
@@ -1072,14 +1093,14 @@ module a2a_engine_tb;
     end
   endtask
 
-  // Sustained destination-rotating workload
+  // Sustained destination-rotating workload, then the chunk-major and shuffled orders
   task automatic test_workload();
     real rate;
     real target;
     power_up(1'b1);
     set_sinks(READY_HIGH, 100);
     start_recording();
-    queue_traffic(40, id_t'(random32()), ORDER_ROTATING);
+    queue_traffic(40, traffic_id(), ORDER_ROTATING);
     wait_drained(20000, "workload");
     recording = 1'b0;
     rate = drain_tbps("workload");
@@ -1090,22 +1111,17 @@ module a2a_engine_tb;
     check_drop_counters("workload");
     check_ecc_counters_zero("workload");
     reg_expect(ADDRESS_STATUS, 32'h1, "workload, STATUS");
-  endtask
 
-  // Chunk-major order, then shuffled order with bursts on the egress links
-  task automatic test_chunk_major();
-    real rate;
-    power_up(1'b1);
-    set_sinks(READY_HIGH, 100);
+    // Chunk-major order, then shuffled order with bursts on the egress links
     start_recording();
-    queue_traffic(36, id_t'(random32()), ORDER_CHUNK_MAJOR);
+    queue_traffic(36, traffic_id(), ORDER_CHUNK_MAJOR);
     wait_drained(40000, "chunk-major");
     recording = 1'b0;
     rate = drain_tbps("chunk-major");
     $display("FIGURE chunk_major_drain_tbps %0.4f", rate);
 
     set_sinks(READY_BURSTS, 70);
-    queue_traffic(8, id_t'(random32()), ORDER_SHUFFLED);
+    queue_traffic(8, traffic_id(), ORDER_SHUFFLED);
     wait_drained(20000, "shuffled");
     check_drop_counters("chunk-major");
     check_ecc_counters_zero("chunk-major");
@@ -1134,6 +1150,7 @@ module a2a_engine_tb;
     wait_drained(30000, "slow source");
     set_senders(100, 1);
     test_bank_collision(first_id + id_t'(22));
+    test_full_table();
     check_drop_counters("skew");
     check_ecc_counters_zero("skew");
   endtask
@@ -1183,6 +1200,7 @@ module a2a_engine_tb;
           foreach (beats[k]) ingress_queue[source].push_back(beats[k]);
         end
       end
+      next_id = oldest + id_t'(COLLISION_COLUMNS);
       target = int'(header_beat(held_header)) / BEATS_PER_CHUNK;
 
       // Wait until the younger column is well into its writes at the target
@@ -1253,6 +1271,71 @@ module a2a_engine_tb;
     end
   endtask
 
+  // One source holds back while the others run ahead until every slot of every partition holds an open column
+  // and no more collectives fit. Released, the lagging source completes the columns oldest first, and the
+  // collectives beyond the sixteenth take the slots as they are freed.
+  task automatic test_full_table();
+    id_t first_id;
+    int lagging;
+    int queued [NUM_RANKS];
+    int unsigned received_before [NUM_RANKS];
+    int sent;
+    longint start;
+    bit quiet;
+    set_sinks(READY_BURSTS, 80);
+    set_senders(100, 1);
+    for (int round = 0; round < FULL_TABLE_ROUNDS; round++) begin
+      first_id = traffic_id();
+      lagging = random_below(NUM_RANKS);
+      foreach (received_before[link]) received_before[link] = received[link];
+      for (int source = 0; source < NUM_RANKS; source++) begin
+        for (int index = 0; index < FULL_TABLE_COLLECTIVES; index++) begin
+          queue_collective(source, first_id + id_t'(index), ORDER_ROTATING, -1, (source == lagging && index == 0) ? '1 : 0);
+        end
+        queued[source] = ingress_queue[source].size();
+      end
+
+      // Wait until the other sources have sent nothing for 100 cycles
+      start = cycle;
+      do begin
+        wait_core_cycles(20);
+        quiet = (cycle > start + 200);
+        for (int source = 0; source < NUM_RANKS; source++) begin
+          if (source != lagging && cycle < last_send_cycle[source] + 100) quiet = 0;
+        end
+        if (cycle - start > 4000) begin
+          fail($sformatf("full table %0d: sources still sending after %0d cycles", round, cycle - start));
+          finish_run();
+        end
+      end while (!quiet);
+
+      // Sixteen whole collectives went in, and the beats of the next wait for a slot
+      for (int source = 0; source < NUM_RANKS; source++) begin
+        if (source == lagging) continue;
+        sent = queued[source] - ingress_queue[source].size();
+        if (sent < TABLE_SLOTS * COLUMN_BEATS || sent >= (TABLE_SLOTS + 1) * COLUMN_BEATS) begin
+          fail($sformatf("full table %0d: source %0d sent %0d beats with source %0d held back, expected %0d collectives and part of the next",
+                         round, source, sent, lagging, TABLE_SLOTS));
+        end
+      end
+      for (int link = 0; link < NUM_RANKS; link++) begin
+        if (received[link] != received_before[link]) fail($sformatf("full table %0d: egress%0d sent a beat of an incomplete column", round, link));
+      end
+
+      if (verbose) $display("full table %0d: source %0d held back, others quiet after %0d cycles", round, lagging, cycle - start);
+      start = cycle;
+      ingress_queue[lagging][0].not_before = cycle;
+      wait_drained(30000, "full table");
+      if (verbose) $display("full table %0d: drained %0d cycles after the release", round, cycle - start);
+      for (int link = 0; link < NUM_RANKS; link++) begin
+        if (received[link] - received_before[link] != FULL_TABLE_COLLECTIVES * COLUMN_BEATS) begin
+          fail($sformatf("full table %0d: egress%0d gave %0d beats, expected %0d", round, link, received[link] - received_before[link],
+                         FULL_TABLE_COLLECTIVES * COLUMN_BEATS));
+        end
+      end
+    end
+  endtask
+
   // egress_ready random in every cycle
   task automatic test_ready_random();
     power_up(1'b1);
@@ -1260,7 +1343,7 @@ module a2a_engine_tb;
     ready_percent[1] = 90;
     ready_percent[6] = 15;
     set_senders(85, 1);
-    queue_traffic(12, id_t'(random32()), ORDER_ROTATING);
+    queue_traffic(12, traffic_id(), ORDER_ROTATING);
     wait_drained(40000, "random ready");
     check_drop_counters("random ready");
   endtask
@@ -1567,53 +1650,62 @@ module a2a_engine_tb;
     logic [CHAIN_BITS-1:0] data_out;
     bit pass;
     int target;
+    logic [NUM_RANKS-1:0] starts;
     power_up(1'b1);
-    pass = (stuck_macro < 0);
+    pass = (stuck_count == 0);
 
-    // IDCODE is selected from Test-Logic-Reset; BYPASS for its own code and unused ones
-    check_idcode("IDCODE after TAP reset");
-    load_instruction(IR_BYPASS);
-    scan_dr(CHAIN_BITS'(8'b1011_0011), 9, data_out);
-    if (data_out[8:0] !== {8'b1011_0011, 1'b0}) fail($sformatf("BYPASS shifted out %b", data_out[8:0]));
-    load_instruction(4'b0110);
-    scan_dr(CHAIN_BITS'(8'b0110_1101), 9, data_out);
-    if (data_out[8:0] !== {8'b0110_1101, 1'b0}) fail($sformatf("unused instruction shifted out %b", data_out[8:0]));
-    load_instruction(IR_IDCODE);
-    check_idcode("IDCODE instruction");
-
-    // Network lengths with the SIBs closed and open
-    load_instruction(IR_IJTAG);
-    ijtag_check_length("1687 network, SIBs closed");
-    ijtag_scan('1, '0, 1'b0, capture);
-    if (capture.done_all !== 1'b0 || capture.pass_all !== 1'b0 || capture.seq_start !== 1'b0) fail("SEQ capture before BIST");
-    ijtag_check_length("1687 network, SIBs open");
-    ijtag_scan('1, '0, 1'b0, capture);
-    for (int partition = 0; partition < NUM_RANKS; partition++) begin
-      if (capture.done[partition] !== 1'b0 || capture.start[partition] !== 1'b0) fail($sformatf("partition %0d register before BIST", partition));
-    end
-
-
-    // One partition alone
     target = stuck_partition >= 0 ? stuck_partition : 2;
-    ijtag_scan('1, NUM_RANKS'(1) << target, 1'b0, capture);
-    for (int partition = 0; partition < NUM_RANKS; partition++) begin
-      if (capture.done[partition] !== 1'b0 || capture.start[partition] !== 1'b0) fail($sformatf("partition %0d register before BIST", partition));
-    end
-    wait_bist_done(NUM_RANKS'(1) << target, 60000, "one partition");
-    check_bist_results(NUM_RANKS'(1) << target, "one partition");
-    reg_expect(ADDRESS_STATUS, 32'h1, "STATUS after one partition's BIST");
+    starts = NUM_RANKS'(1) << target;
 
-    // All partitions from start_all, with STATUS showing the run
-    ijtag_scan('1, NUM_RANKS'(1) << target, 1'b1, capture);
-    for (int partition = 0; partition < NUM_RANKS; partition++) begin
-      if (capture.start[partition] !== (partition == target)) fail($sformatf("partition %0d start bit reads back %b", partition, capture.start[partition]));
-      if (capture.done[partition] !== (partition == target)) fail($sformatf("partition %0d done bit %b after one partition's BIST", partition, capture.done[partition]));
+    // Every macro failing: all partitions from start_all at once, as the other runs cover the rest
+    if (stuck_count > 1) begin
+      starts = '0;
+      load_instruction(IR_IJTAG);
+      ijtag_scan('1, starts, 1'b1, capture);
+    end else begin
+      // IDCODE is selected from Test-Logic-Reset; BYPASS for its own code and unused ones
+      check_idcode("IDCODE after TAP reset");
+      load_instruction(IR_BYPASS);
+      scan_dr(CHAIN_BITS'(8'b1011_0011), 9, data_out);
+      if (data_out[8:0] !== {8'b1011_0011, 1'b0}) fail($sformatf("BYPASS shifted out %b", data_out[8:0]));
+      load_instruction(4'b0110);
+      scan_dr(CHAIN_BITS'(8'b0110_1101), 9, data_out);
+      if (data_out[8:0] !== {8'b0110_1101, 1'b0}) fail($sformatf("unused instruction shifted out %b", data_out[8:0]));
+      load_instruction(IR_IDCODE);
+      check_idcode("IDCODE instruction");
+
+      // Network lengths with the SIBs closed and open
+      load_instruction(IR_IJTAG);
+      ijtag_check_length("1687 network, SIBs closed");
+      ijtag_scan('1, '0, 1'b0, capture);
+      if (capture.done_all !== 1'b0 || capture.pass_all !== 1'b0 || capture.seq_start !== 1'b0) fail("SEQ capture before BIST");
+      ijtag_check_length("1687 network, SIBs open");
+      ijtag_scan('1, '0, 1'b0, capture);
+      for (int partition = 0; partition < NUM_RANKS; partition++) begin
+        if (capture.done[partition] !== 1'b0 || capture.start[partition] !== 1'b0) fail($sformatf("partition %0d register before BIST", partition));
+      end
+
+      // One partition alone
+      ijtag_scan('1, starts, 1'b0, capture);
+      for (int partition = 0; partition < NUM_RANKS; partition++) begin
+        if (capture.done[partition] !== 1'b0 || capture.start[partition] !== 1'b0) fail($sformatf("partition %0d register before BIST", partition));
+      end
+      wait_bist_done(NUM_RANKS'(1) << target, 60000, "one partition");
+      check_bist_results(NUM_RANKS'(1) << target, "one partition");
+      reg_expect(ADDRESS_STATUS, 32'h1, "STATUS after one partition's BIST");
+
+      // All partitions from start_all, with STATUS showing the run
+      ijtag_scan('1, starts, 1'b1, capture);
+      for (int partition = 0; partition < NUM_RANKS; partition++) begin
+        if (capture.start[partition] !== (partition == target)) fail($sformatf("partition %0d start bit reads back %b", partition, capture.start[partition]));
+        if (capture.done[partition] !== (partition == target)) fail($sformatf("partition %0d done bit %b after one partition's BIST", partition, capture.done[partition]));
+      end
+      if (capture.fail[target] !== expected_fail(target)) fail($sformatf("partition %0d fail bits %b", target, capture.fail[target]));
     end
-    if (capture.fail[target] !== expected_fail(target)) fail($sformatf("partition %0d fail bits %b", target, capture.fail[target]));
     wait_bist_status(1'b1, 80000, "all partitions");
     check_bist_results('1, "all partitions");
     reg_expect(ADDRESS_STATUS, pass ? 32'hd : 32'h5, "STATUS after BIST");
-    ijtag_scan('0, NUM_RANKS'(1) << target, 1'b0, capture);
+    ijtag_scan('0, starts, 1'b0, capture);
     if (capture.seq_start !== 1'b1 || capture.done_all !== 1'b1 || capture.pass_all !== pass) begin
       fail($sformatf("SEQ capture after BIST: start %b, done %b, pass %b", capture.seq_start, capture.done_all, capture.pass_all));
     end
@@ -1624,23 +1716,25 @@ module a2a_engine_tb;
     end
 
     // Traffic after BIST, corrected where a macro has a stuck bit
+    // With more than one failing macro two bad bits can meet in one code word, so traffic is left out
+    if (stuck_count > 1) return;
     set_sinks(READY_BURSTS, 80);
-    queue_traffic(8, id_t'(random32()), ORDER_ROTATING);
+    queue_traffic(8, traffic_id(), ORDER_ROTATING);
     wait_drained(20000, "traffic after BIST");
     check_drop_counters("after BIST");
     check_ecc_after_traffic("after BIST");
 
     // BIST requested in mid-traffic waits for the open columns, then runs
-    if (stuck_macro >= 0) return;
+    if (stuck_count > 0) return;
     ijtag_scan('0, '0, 1'b0, capture);
     set_senders(80, 1);
-    queue_traffic(14, id_t'(random32()), ORDER_ROTATING);
+    queue_traffic(14, traffic_id(), ORDER_ROTATING);
     wait_core_cycles(300);
     ijtag_scan('0, '0, 1'b1, capture);
     wait_bist_status(1'b1, 80000, "BIST during traffic");
     wait_drained(40000, "traffic around BIST");
     check_bist_results('1, "BIST during traffic");
-    queue_traffic(4, id_t'(random32()), ORDER_ROTATING);
+    queue_traffic(4, traffic_id(), ORDER_ROTATING);
     wait_drained(20000, "traffic after the second BIST");
     check_drop_counters("after the second BIST");
     check_ecc_after_traffic("after the second BIST");
@@ -1707,7 +1801,7 @@ module a2a_engine_tb;
 
     // Traffic with no TAP reset since core reset
     set_sinks(READY_BURSTS, 80);
-    queue_traffic(6, id_t'(random32()), ORDER_ROTATING);
+    queue_traffic(6, traffic_id(), ORDER_ROTATING);
     wait_core_cycles(300);
     reg_expect(ADDRESS_STATUS, 32'h1, "STATUS in traffic from a random TAP state");
     wait_drained(20000, "traffic from a random TAP state");
@@ -1718,13 +1812,13 @@ module a2a_engine_tb;
     else if (tap_state != TAP_IDLE) ijtag_scan('1, '1, 1'b1, capture);
     ijtag_scan('1, '0, 1'b0, capture);
     ijtag_scan('1, '1, 1'b1, capture);
-    queue_traffic(4, id_t'(random32()), ORDER_ROTATING);
+    queue_traffic(4, traffic_id(), ORDER_ROTATING);
     wait_drained(20000, "traffic after start bits toggled");
     wait_core_cycles(300);
     check_no_bist("start bits toggled before any TAP reset");
 
     // TAP reset in mid-traffic clears the start bits and starts nothing
-    queue_traffic(6, id_t'(random32()), ORDER_ROTATING);
+    queue_traffic(6, traffic_id(), ORDER_ROTATING);
     wait_core_cycles(200);
     tap_reset();
     tap_move(1'b0);
@@ -1738,7 +1832,7 @@ module a2a_engine_tb;
     ijtag_scan('0, '0, 1'b1, capture);
     wait_bist_status(1'b1, 80000, "BIST after the TAP reset");
     check_bist_results('1, "BIST after the TAP reset");
-    queue_traffic(4, id_t'(random32()), ORDER_ROTATING);
+    queue_traffic(4, traffic_id(), ORDER_ROTATING);
     wait_drained(20000, "traffic after BIST");
     check_drop_counters("random TAP state");
   endtask
@@ -1767,7 +1861,7 @@ module a2a_engine_tb;
     // Core reset alone, partners late by up to 60 cycles, one partner sending before its first credit
     for (int trial = 0; trial < 3; trial++) begin
       reg_write_word(ADDRESS_SCRATCH, 32'hc0de_0000 + trial);
-      queue_traffic(6, id_t'(random32()), ORDER_ROTATING);
+      queue_traffic(6, traffic_id(), ORDER_ROTATING);
       wait_core_cycles(150 + random_below(200));
       core_reset_assert();
       wait_core_cycles(trial == 0 ? RESET_CORE_CYCLES - 1 : RESET_CORE_CYCLES + random_below(40));
@@ -1781,7 +1875,7 @@ module a2a_engine_tb;
           if (!acked || rdata !== DESIGN_ID) fail($sformatf("ID read in the first cycle after core reset: acked %0d, data %h", acked, rdata));
         end
       join
-      queue_traffic(4, id_t'(random32()), ORDER_ROTATING);
+      queue_traffic(4, traffic_id(), ORDER_ROTATING);
       wait_links_released();
       garbage_until_credit[late_link] = 1'b0;
       wait_drained(20000, "traffic after core reset");
@@ -1792,7 +1886,7 @@ module a2a_engine_tb;
     // cfg reset alone: the access in flight is abandoned, traffic and registers untouched
     scratch = random32();
     reg_write_word(ADDRESS_SCRATCH, scratch);
-    queue_traffic(6, id_t'(random32()), ORDER_ROTATING);
+    queue_traffic(6, traffic_id(), ORDER_ROTATING);
     wait_core_cycles(200);
     fork
       reg_access(1'b1, ADDRESS_SCRATCH, ~scratch, rdata, acked, 400);
@@ -1820,7 +1914,7 @@ module a2a_engine_tb;
     wait_bist_status(1'b0, 20000, "BIST across a TAP reset");
     check_bist_results('1, "after TAP reset");
     reg_expect(ADDRESS_STATUS, 32'hd, "STATUS after TAP reset");
-    queue_traffic(4, id_t'(random32()), ORDER_ROTATING);
+    queue_traffic(4, traffic_id(), ORDER_ROTATING);
     wait_drained(20000, "traffic after BIST");
 
     // Core reset in the middle of a BIST run abandons it
@@ -1831,7 +1925,7 @@ module a2a_engine_tb;
     wait_links_released();
     wait_core_cycles(300);
     check_no_bist("core reset during BIST");
-    queue_traffic(4, id_t'(random32()), ORDER_ROTATING);
+    queue_traffic(4, traffic_id(), ORDER_ROTATING);
     wait_drained(20000, "traffic after BIST abandoned");
 
     // Length of one write transfer
@@ -1899,7 +1993,7 @@ module a2a_engine_tb;
     wait_links_released();
 
     // All three resets together from the middle of traffic, a transfer and an IR scan
-    queue_traffic(6, id_t'(random32()), ORDER_ROTATING);
+    queue_traffic(6, traffic_id(), ORDER_ROTATING);
     wait_core_cycles(200 + random_below(100));
     fork
       reg_access(1'b0, ADDRESS_STATUS, '0, rdata, acked, 400);
@@ -1920,7 +2014,7 @@ module a2a_engine_tb;
     reg_access(1'b0, ADDRESS_ID, '0, rdata, acked, 40, 1'b1);
     if (acked && rdata !== DESIGN_ID) fail($sformatf("ID after all three resets reads %h", rdata));
     wait_links_released();
-    queue_traffic(6, id_t'(random32()), ORDER_ROTATING);
+    queue_traffic(6, traffic_id(), ORDER_ROTATING);
     wait_drained(20000, "traffic after all three resets");
     check_no_bist("after all three resets");
     reg_expect(ADDRESS_SCRATCH, 32'h0, "SCRATCH after all three resets");
