@@ -22,3 +22,7 @@ P1's WNS excludes the scan inputs, which its constraints still timed into the
 scan flops' SI pins (-2,429 ps). E1's figure is dominated by the clock-mux
 leak; with the leak blocked in a scratch copy of the constraints it read
 -288 ps. GR is the congestion estimate of a trial global route.
+
+The pictures in runs/pictures/ were made by the flows' picture targets
+(``make partition-picture`` and ``make engine-picture``) from the placed
+layouts of runs P2 and E3, and scaled with ImageMagick's convert.
