@@ -16,6 +16,7 @@ P2     partition  c8b4e05  placement              -23.5      -0.066    --    -- 
 E3     top        90ab494  placement              0          0         --    --                  --   40,700 cells + 37,301 rep., 67%     partition_retiming.rst
 C1     both       1b22554  placement, CI checks   -23.5 / 0  -0.066    --    --                  --   36,255 / 40,712 cells, 65.0%       ci_checks.rst
 E4     top        2e11af6  placement              0          0         --    --                  --   37,556 rep., SLVT 1.3%             ci_checks.rst
+C2     both       f5e8d90  placement, CI checks   -23.5 / 0  -0.066    --    --                  --   36,255 / 40,712 cells, SLVT 1.3%   ci_checks.rst
 =====  =========  =======  =====================  =========  ========  ====  ==================  ===  =================================  ===============================
 
 P1's WNS excludes the scan inputs, which its constraints still timed into the
