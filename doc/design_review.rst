@@ -382,5 +382,20 @@ every other run     none                                  pass
 Seeds 2 and 3 of +test=skew gave 4 and 10.
 In every one of these runs no_read_write_collision held (the simulator stops
 on a failed assertion) and the scoreboard found every column intact.
-The case therefore rests on the skew run's traffic, and a change to that
-traffic could lose it without any run failing.
+Since then the skew run ends with a directed phase that builds the case on
+purpose: five live columns in partition 6, the oldest completed by a late
+beat of source 7 at every phase of the younger column's writes in the same
+bank. With the drain's early reservation removed from a scratch copy of the
+RTL, no_read_write_collision fired in that phase in partition 6, bank 0.
+
+Weaknesses found by mutation
+----------------------------
+
+Three mutants of the sign-off draw survive the testbench (run C2 in the run
+table). One is the cfg_clk mux's core_clk input, which acts only with
+scan_mode high and so is out of reach of an RTL bench. The other two look out
+of reach of legal traffic, by reasoning and not by proof: the lookup ID read
+from entry 0 instead of the head (the first beat of a collective for a
+partition always lands in entry 0), and a slot never marked complete (it
+matters only when a 7-bit ID repeats 128 collectives late, a partner fault
+that the sequence check cannot see).
