@@ -13,6 +13,7 @@ BUILD := build
 -include flow/a2a_engine/engine.mk
 -include scripts/checks.mk
 -include tools/equivalence.mk
+-include scripts/docs/docs.mk
 
 .PHONY: help
 help:

@@ -260,8 +260,9 @@ partition p  13:2  capture  fail bits 11:0, as in BIST_RESULT p, 0 while done is
 ===========  ====  =======  =============================================================
 
 Bit 0 of each register is nearest tdo.
-Positions are counted from tdo, so position 0 is the first bit shifted out and
-the last bit shifted in.
+Positions are counted from tdo, so after a full scan of the path position 0
+holds the first bit shifted in, and its captured value is the first bit
+shifted out.
 SEQ takes positions 0 to 3.
 Then, for p from 7 down to 0, comes SIB p, followed by partition p's bits 0 to
 13 while SIB p is open.
