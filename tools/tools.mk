@@ -25,7 +25,10 @@ synthesize = mkdir -p $(4) && $(SYNTHESIS_TOOL) $(TOOLS_DIR)/synth.tcl \
 
 # One layout step: an OpenROAD Tcl script run by the place-and-route tool
 # $(call layout_step,SCRIPT,LOG)
-LAYOUT_HOOKS := PLACE_REPORT_HOOK=$(abspath $(TOOLS_DIR)/hooks/place_report.tcl)
+LAYOUT_HOOKS := PLACE_REPORT_HOOK=$(abspath $(TOOLS_DIR)/hooks/place_report.tcl) \
+  ROUTE_REPAIR_HOOK=$(abspath $(TOOLS_DIR)/hooks/route_repair.tcl) \
+  CLOCK_REPAIR_HOOK=$(abspath $(TOOLS_DIR)/hooks/clock_repair.tcl) \
+  WORKLOAD_ACTIVITY_HOOK=$(abspath $(TOOLS_DIR)/hooks/workload_activity.tcl)
 layout_step = env $(LAYOUT_HOOKS) THREADS=$(THREADS) \
   $(LAYOUT_TOOL) -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
   || { tail -20 $(2); exit 1; }
