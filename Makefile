@@ -14,6 +14,9 @@ BUILD := build
 -include scripts/checks.mk
 -include tools/equivalence.mk
 -include scripts/docs/docs.mk
+-include scripts/gatesim/gatesim.mk
+-include scripts/static_checks.mk
+-include scripts/ir/ir.mk
 
 .PHONY: help
 help:
