@@ -27,6 +27,7 @@ synthesize = mkdir -p $(4) && $(SYNTHESIS_TOOL) $(TOOLS_DIR)/synth.tcl \
 # $(call layout_step,SCRIPT,LOG)
 LAYOUT_HOOKS := PLACE_REPORT_HOOK=$(abspath $(TOOLS_DIR)/hooks/place_report.tcl) \
   ROUTE_REPAIR_HOOK=$(abspath $(TOOLS_DIR)/hooks/route_repair.tcl) \
+  SPINE_LAYERS_HOOK=$(abspath $(TOOLS_DIR)/hooks/spine_layers.tcl) \
   CLOCK_REPAIR_HOOK=$(abspath $(TOOLS_DIR)/hooks/clock_repair.tcl) \
   WORKLOAD_ACTIVITY_HOOK=$(abspath $(TOOLS_DIR)/hooks/workload_activity.tcl)
 layout_step = env $(LAYOUT_HOOKS) THREADS=$(THREADS) \
