@@ -126,6 +126,11 @@ module a2a_egress_fifo
 
   always_ff @(posedge core_clk) begin
     output_beat <= egress_ready ? next_output : (egress_valid ? output_beat : next_output);
+    // The error flag is held low in reset, so that no control output of the
+    // link is unknown before the first beat.
+    if (!rst_n) begin
+      output_beat[WIDTH-1] <= 1'b0;
+    end
     if (feed) begin
       spare <= feed_beat;
     end
