@@ -26,7 +26,7 @@ sdc = ["constraints/a2a_partition/bist.sdc"]
 # Port budgets, split from the engine's timing plan
 [[timing.port]]
 name = ["spine_*"]
-input_ns = [0.0, 0.543]
+input_ns = [0.060, 0.543]
 output_ns = [0.0, 0.543]
 
 [[timing.port]]

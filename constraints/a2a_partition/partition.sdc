@@ -17,7 +17,12 @@ set core_io [at_mean_arrival core_clk]
 # Pops return the same way.
 set spine_inputs [get_ports {spine_data* spine_header* spine_valid*}]
 set_input_delay {*}$core_io -max 543 $spine_inputs
-set_input_delay {*}$core_io -min 0 $spine_inputs
+# The early side counts on the driving register's clock to output, one
+# repeater and the strip's 100 um of wire at the fast corner (60 ps). The
+# top's hold check at these pins holds it to that, where its wires are long
+# anyway, so the partition's 2,176 inputs need no hold buffers for the
+# derates on two clock trees that share no path.
+set_input_delay {*}$core_io -min 60 $spine_inputs
 set_output_delay {*}$core_io -max 543 [get_ports spine_pop*]
 set_output_delay {*}$core_io -min 0 [get_ports spine_pop*]
 
