@@ -5,6 +5,7 @@ set design a2a_engine
 # Floorplan
 set channel 10.0
 set east_column 4.0
+set strip_width 108.864
 set core_margin_x 0.432
 set core_margin_y 0.54
 set signal_layers M2-M7
@@ -32,3 +33,23 @@ set scan_chain_count 8
 set spine_layers M4-M7
 set place_density 0.6
 set max_fanout 24
+
+# Clock tree
+# The partitions' views carry their insertion delay, and the tree drives
+# each partition's clock pin early by that much.
+set cts_max_skew 30
+set cts_max_slew 45
+set hold_margin 5
+
+# Routing
+set routing_adjustment 0.15
+set trunk_keepout_west 6.0
+set trunk_keepout_east 4.0
+set route_time_limit 2700
+# Fill in every threshold flavour, since a filler must match its neighbours' implant
+set filler_cells {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${cell}_ASAP7_75t_$vt
+  }
+}

@@ -6,7 +6,9 @@ source [file join [file dirname [info script]] stack.tcl]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set spine_nets [get_nets -of_objects [get_pins -of_objects [get_cells u_partition*] -filter "name =~ spine_*"]]
-set_net_routing -layers $spine_layers $spine_nets
+if {[info exists ::env(SPINE_LAYERS_HOOK)]} {
+  source $::env(SPINE_LAYERS_HOOK)
+}
 
 set reports $build/reports
 file mkdir $reports

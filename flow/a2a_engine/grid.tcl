@@ -18,6 +18,12 @@ add_pdn_stripe -grid top -layer M7 -width $strap_m7_width -spacing [expr {$strap
   -pitch $strap_m7_pitch -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width $strap_m8_width -spacing [expr {$strap_m8_pitch / 2 - $strap_m8_width}] \
   -pitch $strap_m8_pitch -offset [expr {$strap_m8_pitch - $strap_m8_width / 2}]
+# The east column beside the partitions holds the egress buffers and lies
+# between two regular M7 straps, so it gets a pair of its own.
+set core_box [[ord::get_db_block] getCoreArea]
+set core_width [expr {double([$core_box xMax] - [$core_box xMin]) / [[ord::get_db_block] getDefUnits]}]
+add_pdn_stripe -grid top -layer M7 -width $strap_m7_width -spacing 1.0 -pitch $strap_m7_pitch -number_of_straps 1 \
+  -offset [expr {$core_width - $east_column + 0.5}]
 # One M9 strap of each rail runs under every column of bumps
 add_pdn_stripe -grid top -layer M9 -width $strap_m9_width -spacing [expr {$bump_pitch / 2 - $strap_m9_width}] \
   -pitch $bump_pitch -offset [expr {$bump_pitch / 2 - $strap_m9_width / 2}]
@@ -37,12 +43,13 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# Bumps as supply sources: one on every M9 strap each bump pitch, VSS half a pitch
-# above VDD, so that each rail's bumps stand 50 um apart
+# Bumps as supply sources: one on every M9 strap each bump pitch, starting half
+# a pitch from the south edge for both rails, so that no partition is more than
+# half a pitch from a bump of either rail
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set die_top [expr {double([[$block getDieArea] yMax]) / $dbu}]
-foreach {net_name start volts} [list VDD [expr {$bump_pitch / 2}] 0.7 VSS $bump_pitch 0.0] {
+foreach {net_name start volts} [list VDD [expr {$bump_pitch / 2}] 0.7 VSS [expr {$bump_pitch / 2}] 0.0] {
   set strap_x {}
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {

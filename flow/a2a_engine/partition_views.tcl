@@ -1,4 +1,4 @@
-# Abstract and timing view of the placed partition, one corner a run
+# Abstract and timing view of the partition, one corner a run
 
 source [file join [file dirname [info script]] .. common platform.tcl]
 set corner $::env(VIEW_CORNER)
@@ -29,9 +29,19 @@ set_thread_count $::env(THREADS)
 # views are written with the SDC's set_driving_cell lines ignored.
 rename set_driving_cell ignored_set_driving_cell
 proc set_driving_cell {args} {}
-read_sdc $::env(PARTITION_SDC)
-source $rc_script
-estimate_parasitics -placement
+# A routed partition is timed on its parasitics with its tree, a placed one
+# on estimates with ideal clocks.
+if {[info exists ::env(PARTITION_SPEF)]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(PARTITION_SDC)
+  set_propagated_clock [all_clocks]
+  source $rc_script
+  read_spef $::env(PARTITION_SPEF)
+} else {
+  read_sdc $::env(PARTITION_SDC)
+  source $rc_script
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name a2a_partition_$corner -cell_name a2a_partition $views/a2a_partition_$corner.lib
 if {$corner eq "slow"} {

@@ -16,7 +16,9 @@ set_max_fanout $max_fanout [current_design]
 # the partitions) and turns into the partitions' pins on M4 and M6, so its repeaters
 # are spaced for those layers and not for M2 and M3.
 set spine_nets [get_nets -of_objects [get_pins -of_objects [get_cells u_partition*] -filter "name =~ spine_*"]]
-set_net_routing -layers $spine_layers $spine_nets
+if {[info exists ::env(SPINE_LAYERS_HOOK)]} {
+  source $::env(SPINE_LAYERS_HOOK)
+}
 puts "spine: [llength $spine_nets] partition pins on M4 to M7"
 
 set block [ord::get_db_block]

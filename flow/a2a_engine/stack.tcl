@@ -17,9 +17,10 @@ proc snap_down {value grid} {
 set partition_pitch [snap_up [expr {$partition_height + $channel}] 0.192]
 set stack_height [expr {7 * $partition_pitch + $partition_height}]
 
-# Die at 3:1 on the 8.64 um grid (rows and both track pitches)
+# Die at about 3:1 on the 8.64 um grid (rows and both track pitches), and
+# wide enough to keep the west strip for the top's logic and the spine
 set die_height [snap_up [expr {$stack_height + 16.0}] 8.64]
-set die_width [snap_up [expr {$die_height / 3.0}] 1.728]
+set die_width [snap_up [expr {max($die_height / 3.0, $strip_width + $east_column + $partition_width)}] 1.728]
 set stack_bottom [snap_down [expr {($die_height - $stack_height) / 2.0}] 0.192]
 
 # East edges one buffer column inside the die

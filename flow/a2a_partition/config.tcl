@@ -5,9 +5,15 @@ set macro_names {fakeram_256x128 fakeram7_256x32}
 
 # Floorplan
 # The west edge carries 2,192 spine pins at 18.2 pins per um, so the
-# partition is 125 um tall; 250 um wide gives 63% utilization.
-set die_width 250.0
+# partition is 125 um tall. The input buffer, the crossbar, the write
+# arbiter and the write registers stand west of the macro row, which needs
+# about 70 um there, and 280.8 um wide gives 61% utilization after the
+# clock tree.
+set die_width 280.8
 set die_height 125.0
+# Rows and the power grid stop short of the west and east edges, so the
+# side pins can be reached on M6 between the grid's M6 straps' ends.
+set core_inset_x 4.05
 set signal_layers M2-M6
 set clock_layers M4-M6
 
@@ -45,3 +51,4 @@ set scan_chain_count 6
 
 # Placement
 set place_density 0.72
+set crossbar_depth 10

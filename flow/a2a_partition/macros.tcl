@@ -21,11 +21,15 @@ if {[array size bank_macro] != 12} {
 }
 
 # Pairs from west to east
-# The left macro is mirrored so that its pins, on the left edge of the
-# cell, face the channel.
+# The short check pair of banks 0 and 1 comes first, so that the rows under
+# it widen the band where the input logic's wires leave the west strip.
+# Every macro is flipped upside down, so that its clock, enable and address
+# pins, at the top of the cell's pin edge, come out at the bottom next to the
+# logic band. The left macro is also mirrored so that its pins, on the left
+# edge of the cell, face the channel.
 set pairs [list \
-  [list $bank_macro(0,data_low) $bank_macro(0,data_high) $data_channel] \
   [list $bank_macro(0,check) $bank_macro(1,check) $check_channel] \
+  [list $bank_macro(0,data_low) $bank_macro(0,data_high) $data_channel] \
   [list $bank_macro(1,data_low) $bank_macro(1,data_high) $data_channel] \
   [list $bank_macro(2,data_low) $bank_macro(2,data_high) $data_channel] \
   [list $bank_macro(2,check) $bank_macro(3,check) $check_channel] \
@@ -57,11 +61,11 @@ foreach pair $pairs {
   lassign $pair left right channel
   lassign [macro_size $left] width height
   set y [expr {floor(($core_top - $height) / $row_height) * $row_height}]
-  place_macro -macro_name $left -location [list $x $y] -orientation MY
+  place_macro -macro_name $left -location [list $x $y] -orientation R180
   set channel_left [expr {$x + $width}]
   set x [expr {$channel_left + $channel}]
   lassign [macro_size $right] width height
-  place_macro -macro_name $right -location [list $x $y] -orientation R0
+  place_macro -macro_name $right -location [list $x $y] -orientation MX
   lappend channels [list $channel_left $y $x $die_height]
   set x [expr {$x + $width}]
 }
@@ -87,6 +91,20 @@ foreach inst [$block getInsts] {
   if {$top < $die_height} {
     create_blockage -region [list [expr {[$box xMin] / double($dbu)}] $top [expr {[$box xMax] / double($dbu)}] $die_height]
   }
+}
+
+# Pockets under the check pairs
+# The rows under a short pair are closed on three sides by macros, and
+# their wires leave through the bottom alone, so the placer keeps logic out
+# of them (a soft blockage, which leaves the taps and later buffers in
+# place). The pocket under the west pair is left open for the input logic.
+set row_bottom [tcl::mathfunc::min {*}[lmap channel $channels {lindex $channel 1}]]
+set check_width [lindex [macro_size $bank_macro(0,check)] 0]
+set pockets [lsort -real -index 0 [lsearch -all -inline -index 1 -not -real $channels $row_bottom]]
+foreach channel [lrange $pockets 1 end] {
+  lassign $channel x1 y1 x2 y2
+  create_blockage -region [list [expr {$x1 - $check_width}] $row_bottom [expr {$x2 + $check_width}] [expr {$y1 - $macro_halo}]] \
+    -soft
 }
 
 save_step 2_3_macros

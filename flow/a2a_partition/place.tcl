@@ -8,6 +8,21 @@ open_step 3_2_stitched
 # goes on from the first placement rather than starting over.
 global_placement -timing_driven -incremental -density $place_density
 
+# Pop registers
+# A pop leaves its register with 171 ps to the pin, less the derates, and
+# its register stands among the arbiter logic that drives it. Each one is
+# moved beside its pin, and legalization finds it a site there.
+set block [ord::get_db_block]
+for {set source 0} {$source < 8} {incr source} {
+  set register [$block findInst "u_input_buffer.spine_pop\\\[$source\\\]\$_SDFF_PP0_"]
+  set port [$block findBTerm "spine_pop\[$source\]"]
+  if {$register eq "NULL" || $port eq "NULL"} {
+    error "no pop register or pin for source $source"
+  }
+  set pin [[lindex [$port getBPins] 0] getBBox]
+  $register setLocation [expr {[$pin xMax] + 500}] [$pin yMin]
+}
+
 estimate_parasitics -placement
 repair_design -slew_margin 10
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"

@@ -23,12 +23,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # The M6 straps are the partition's supply pins. The top's M7 straps land on
-# them, so they run the full width of the die.
+# them across the core, which ends 4 um inside the side edges so that the
+# side pins on M6 stay clear of them.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -pitch $strap_m5_pitch -offset 1.08
-add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -pitch $strap_m6_pitch -offset 1.08 -extend_to_boundary
+add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -pitch $strap_m6_pitch -offset 1.08
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -183,7 +183,7 @@ set trunk_master [$db findMaster BUFx6f_ASAP7_75t_L]
 set columns [dict create]
 foreach key [dict keys $tiles] {
   set pins [dict get $tiles $key]
-  set buffer [odb::dbInst_create $block $leaf_master scan_enable_leaf_[join $key _]]
+  set buffer [odb::dbInst_create $block $leaf_master scan_enable_leaf_buffer_[join $key _]]
   set net [odb::dbNet_create $block scan_enable_leaf_[join $key _]]
   set sum_x 0
   set sum_y 0
@@ -201,7 +201,7 @@ foreach key [dict keys $tiles] {
 }
 foreach column [dict keys $columns] {
   set leaves [dict get $columns $column]
-  set trunk [odb::dbInst_create $block $trunk_master scan_enable_trunk_$column]
+  set trunk [odb::dbInst_create $block $trunk_master scan_enable_trunk_buffer_$column]
   set net [odb::dbNet_create $block scan_enable_trunk_$column]
   set sum_x 0
   set sum_y 0

@@ -1,0 +1,30 @@
+# Fill, extraction, reports and the final views of the routed top
+
+source [file join [file dirname [info script]] late.tcl]
+open_stage 11_route
+
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# One set of extraction rules serves every corner.
+extract_parasitics -ext_model_file $rcx_rules
+foreach corner {slow typical fast} {
+  write_spef $build/final_$corner.spef
+}
+
+timing_report $build/reports/final_timing.rpt
+set summary [open $build/final_summary.rpt w]
+puts $summary "[llength [get_cells *]] instances"
+close $summary
+report_design_area >> $build/final_summary.rpt
+foreach corner {slow fast} {
+  report_checks -corner $corner -path_delay max -format end >> $build/final_summary.rpt
+  report_checks -corner $corner -path_delay min -format end >> $build/final_summary.rpt
+}
+report_tns >> $build/final_summary.rpt
+
+write_def $build/final.def
+write_verilog -remove_cells [concat $filler_cells $tap_cell] $build/final.v
+write_verilog -include_pwr_gnd -remove_cells $filler_cells $build/final_pg.v
+write_db $build/12_final.odb

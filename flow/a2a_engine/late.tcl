@@ -1,0 +1,67 @@
+# Both corners with the partition's views, for the clock tree and every step after it
+
+source [file join [file dirname [info script]] .. common platform.tcl]
+source [file join [file dirname [info script]] config.tcl]
+set build $::env(ENGINE_BUILD)
+set views $::env(PARTITION_VIEWS)
+set_thread_count $::env(THREADS)
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_lef $views/a2a_partition.lef
+
+define_corners slow fast
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+read_liberty -corner slow $views/a2a_partition_slow.lib
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+read_liberty -corner fast $views/a2a_partition_fast.lib
+
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set rcx_rules $platform_dir/rcx_patterns.rules
+
+# Repeaters and repair buffers stay LVT, as in placement.
+proc set_engine_dont_use {} {
+  global dont_use_cells
+  set_dont_use [lsearch -all -inline -not -regexp $dont_use_cells {^(SDF|ICG|DLL)}]
+  set_dont_use {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL HB*_ASAP7_75t_SL}
+}
+
+proc open_stage {name {tree_built 1}} {
+  global build
+  read_db $build/$name.odb
+  set ::clock_tree_built $tree_built
+  read_sdc $::env(ENGINE_SDC)
+  if {$tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  source $::rc_script
+  set_wire_rc -clock -layer M5
+  set_engine_dont_use
+}
+
+proc reread_constraints {} {
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  read_sdc $::env(ENGINE_SDC)
+  set_propagated_clock [all_clocks]
+}
+
+proc timing_report {file} {
+  report_design_area > $file
+  foreach corner {slow fast} {
+    report_checks -corner $corner -path_delay max -format end >> $file
+    report_checks -corner $corner -path_delay min -format end >> $file
+  }
+  report_tns >> $file
+  report_clock_skew >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+  report_checks -path_delay max -group_path_count 10 -digits 1 >> $file
+  report_checks -path_delay min -group_path_count 10 -digits 1 >> $file
+}
