@@ -14,6 +14,7 @@ BUILD := build
 -include scripts/checks.mk
 -include tools/equivalence.mk
 -include scripts/docs/docs.mk
+-include flow/common/handoff.mk
 -include scripts/gatesim/gatesim.mk
 -include scripts/static_checks.mk
 -include scripts/ir/ir.mk

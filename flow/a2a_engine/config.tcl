@@ -45,7 +45,7 @@ set hold_margin 5
 set routing_adjustment 0.15
 set trunk_keepout_west 6.0
 set trunk_keepout_east 4.0
-set route_time_limit 2700
+set route_time_limit 1800
 # Fill in every threshold flavour, since a filler must match its neighbours' implant
 set filler_cells {}
 foreach vt {L R SL} {

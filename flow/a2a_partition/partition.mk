@@ -12,7 +12,7 @@ PARTITION_RTL := rtl/a2a_pkg.sv $(wildcard rtl/cells/*.sv rtl/memory/*.sv rtl/pa
 PARTITION_COMMON := flow/common/platform.tcl flow/common/load.tcl $(PARTITION_FLOW)/config.tcl
 PARTITION_LATE_STEPS := cts grt route final
 PARTITION_LATE_COMMON := flow/common/platform.tcl flow/common/corners.tcl $(PARTITION_FLOW)/closure.tcl \
-  $(wildcard tools/hooks/*.tcl)
+  tools/hooks/clock_repair.tcl tools/hooks/route_repair.tcl
 
 # Synthesis
 $(PARTITION_BUILD)/rtl.f: FORCE
