@@ -362,6 +362,54 @@ moderate when the plan would fail a target or a check but no data is at risk.
        allocator opens at most one slot every two cycles.
      - run P2 (WNS -23.5 ps), make latency, +test=same_cycle and
        +test=workload (rate unchanged at 2.8683 Tb/s)
+   * - DR-30
+     - serious
+     - The partition as planned (250 x 125 um, input buffer where the placer
+       put it) did not route: its global route left 128,006 tracks of
+       overflow, the spine's data and the write data crossing the 41 um band
+       under the macros side by side.
+     - The input buffer, crossbar, write arbiter and bank write registers
+       stand west of the macro row, the partition is 280.8 um wide (60.6%
+       utilization), the short check pair of banks 0 and 1 stands at the west
+       end of the row, and the core ends 4.05 um inside the side edges so the
+       M6 straps leave the side pins free.
+     - runs G1 to G14 (partition routing record); detailed routing of the
+       partition ends with no violation
+   * - DR-31
+     - moderate
+     - With a 0 ps early budget at the spine pins, the 5% derates on the
+       top's and the partition's clock paths, which share no path in the
+       partition's own timing, left every pin register up to 36 ps short of
+       hold, and repair added 9,800 hold buffers.
+     - The early budget is 60 ps (the top's register, a repeater and the
+       strip's wire at the fast corner); the top's hold check at the
+       partition pins holds the top to it.
+     - runs G12 and G13 (hold buffers 9,800 to 2,691)
+   * - DR-32
+     - moderate
+     - The egress error flag, the top bit of the egress output register, had
+       no reset, so egress{n}_error was unknown from reset until the first
+       beat.
+     - The flag is held low in reset.
+     - the four-state reset simulation of the netlist (make gatesim-reset-x)
+   * - DR-33
+     - moderate
+     - The top's scan stitching puts lockup latches only between clock
+       roots, so its chains pass between gated and free branches of
+       core_clk about 10,000 times without one, where the partition's
+       stitching latches every change of clock-gate branch.
+     - Open. Shift hold at those steps rests on the top's clock tree and is
+       judged only by sign-off's shift-mode hold check.
+     - signoff run of the top in shift mode
+   * - DR-34
+     - serious
+     - Each spine net joins the same pin of all eight partitions, which
+       stand in one column, so its shortest tree runs along their west
+       edge, where the partitions' abstracts leave only M7. The top's first
+       global route put 833% of the fillable tracks there.
+     - Vertical routing on M5 and M7 is barred from a band along that edge,
+       so the trunks stand in the strip and reach the pins by short stubs.
+     - the top's global route (engine routing record)
 
 The DR-14 case needs a write granted to a bank in the last cycle before the
 drain reserves it, for another live column of that bank.

@@ -2,7 +2,7 @@
 Taupo-A2A integration notes
 =====================================
 
-The engine is one hard block, a2a_engine, with a die of 362.88 x 1,088.64 um
+The engine is one hard block, a2a_engine, with a die of 393.98 x 1,088.64 um
 and eight copies of the hardened partition a2a_partition inside.
 The switch places four engines, one for each group of eight ranks.
 Both levels are placed at full size (see the run table), but nothing is routed

@@ -747,8 +747,10 @@ We place them on the two horizontal layers the partition owns, M4 (48 nm pitch)
 and M6 (64 nm pitch), each at two-track spacing.
 That gives 1/0.096 + 1/0.128 = 10.4 + 7.8 = 18.2 pins per um, so the edge must
 be at least 2,192 / 18.2 = 121 um long.
-We make it 125 um, which holds about 2,280 pins (4% spare), and the partition is
-250 x 125 um (31,250 um2, 2:1).
+We make it 125 um, which holds about 2,280 pins (4% spare).
+The partition was planned at 250 x 125 um (31,250 um2, 2:1) and is now
+280.8 x 125 um (35,100 um2), because the planned outline did not route (see
+the routing paragraph below and the run record of the partition's routing).
 
 The twelve macros take 12,640 um2.
 
@@ -760,7 +762,8 @@ Macro    Count  Size (um)     Area (um2)
 =======  =====  ============  ==========
 
 At 63% utilization (cells, taps and macros over the core, as the placer
-reports it) the partition has 0.63 x 31,250 - 12,640 = 7,050 um2 for cells.
+reports it) the planned outline had 0.63 x 31,250 - 12,640 = 7,050 um2 for
+cells. The routed partition is at 60.6%.
 The estimate is 38,000 cells, which asks for 0.19 um2 a cell on average.
 Run P2 synthesized the partition to 36,255 cells (11,687 flops, most of them
 the spine pin registers and the input buffer entries) and placed it at 65.3%
@@ -768,9 +771,11 @@ utilization, inside the 63% +- 3 that the floorplan check allows.
 The first placement, run P1, had 38,709 cells and 8,704 flops at 62.7%, before
 the pin registers were added and the entries were clock-gated.
 
-The macros stand in one row along the north edge, in R0 and MY orientation, in
-pairs that face a common pin channel (the macro pins are on one short side, on
-M4).
+The macros stand in one row along the north edge, in pairs that face a common
+pin channel (the macro pins are on one short side, on M4).
+Every macro is turned upside down (MX, and R180 for the left one of a pair),
+so that its clock, enable and address pins, at the top of its pin edge, come
+out next to the logic band.
 The row is 8 x 16.72 + 4 x 8.36 = 167.2 um of macros, which leaves 82.8 um of
 the 250 um for the six channels and the ends.
 Since 6 x 15 um is more than that, not every channel can take the 15 um that a
@@ -779,6 +784,18 @@ The logic band below the 84 um macros is about 41 um high.
 It follows the data from west to east: input buffers at the west edge, then
 allocator, arbiters and crossbar, then drain, ECC decoder and egress buffer at
 the east edge.
+
+The band is too low for the spine's data and the write data to cross it
+side by side, so the input buffer, its crossbar, the write arbiter and the
+bank write registers stand together west of the macro row, in a strip 64 um
+wide, and only the 1,152 write wires cross the band to the banks.
+The placer is held to this by a region for those registers and the logic in
+front of them during global placement.
+The check pair of banks 0 and 1, only 42 um tall, stands at the west end of
+the row, so the rows under it widen the band where the strip's wires leave
+it; the rows under the other check pair are kept free of logic.
+The core ends 4.05 um inside the west and east edges, so that the power
+grid's M6 straps stop short of the side pins on M6.
 Control, test and clock pins sit on the south edge within 30 um of the west
 corner.
 The partition has no pin on the north edge.
@@ -793,7 +810,8 @@ the engine is 1,090 um tall.
 At about 3:1 it is 363 um wide.
 The partitions' east edges sit one buffer column (about 4 um) inside the engine's
 east edge, where the top buffers every egress port.
-That leaves a west strip of 363 - 250 - 4 = 109 um.
+With the partition at 280.8 um the engine is widened to keep that strip:
+it is 393.98 x 1,088.64 um (2.8:1), and the strip is 108.9 um.
 
 The top was planned at about 24,000 synthesized cells, plus about 13,000 spine
 repeaters and 1,000 clock buffers from placement.
@@ -919,8 +937,12 @@ bist_done, bist_fail, ecc_* out           south  393 ps     300 ps     sources u
 scan_en, scan_in, scan_out                south  3,100 ps   1,879 ps   the engine's 2.5 ns scan budget plus up to 600 ps of wire to the north end of the stack, in the 5 ns shift period
 ========================================  =====  =========  =========  ============================================================================================================================================
 
-Every minimum delay is 0, which assumes that the top's shortest path only just
-covers the hold of its register.
+Every minimum delay is 0 but that of the spine inputs, which is 60 ps: the
+top's driving register, one repeater and the strip's wire at the fast
+corner. With 0 ps, the 5% derates on the top's and the partition's clock
+paths, which share nothing in the partition's own timing, left every spine
+pin register short of hold by up to 36 ps. The top's hold check at these
+pins holds it to the 60 ps.
 The spine inputs go straight into pin registers, egress_ready reaches the
 output register through its input multiplexer alone, and every west or east
 output comes straight from a flop, so the partition's shares are ample in

@@ -65,9 +65,10 @@ input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 
 # Power
-# Bumps at 50 um pitch for each rail, in a checkerboard: VDD on the M9 straps
-# at x = 24.632 + 50k um, VSS on those at x = 49.632 + 50k um, which
-# flow/a2a_engine/grid.tcl lays. The points move with that grid.
+# Bumps at 50 um pitch for each rail: VDD on the M9 straps at x = 24.632 + 50k
+# um, VSS on those at x = 49.632 + 50k um, both at y = 25 + 50k um, which the
+# top's grid step lays. scripts/power/bump_sources.py writes the lists below
+# from that step's output, so they move with the grid.
 [power]
 sources.VDD = [
   ["M9", 24.632, 25.0], ["M9", 24.632, 75.0], ["M9", 24.632, 125.0], ["M9", 24.632, 175.0], ["M9", 24.632, 225.0], ["M9", 24.632, 275.0], ["M9", 24.632, 325.0], ["M9", 24.632, 375.0], ["M9", 24.632, 425.0], ["M9", 24.632, 475.0], ["M9", 24.632, 525.0], ["M9", 24.632, 575.0], ["M9", 24.632, 625.0], ["M9", 24.632, 675.0], ["M9", 24.632, 725.0], ["M9", 24.632, 775.0], ["M9", 24.632, 825.0], ["M9", 24.632, 875.0], ["M9", 24.632, 925.0], ["M9", 24.632, 975.0], ["M9", 24.632, 1025.0], ["M9", 24.632, 1075.0],
@@ -77,15 +78,16 @@ sources.VDD = [
   ["M9", 224.632, 25.0], ["M9", 224.632, 75.0], ["M9", 224.632, 125.0], ["M9", 224.632, 175.0], ["M9", 224.632, 225.0], ["M9", 224.632, 275.0], ["M9", 224.632, 325.0], ["M9", 224.632, 375.0], ["M9", 224.632, 425.0], ["M9", 224.632, 475.0], ["M9", 224.632, 525.0], ["M9", 224.632, 575.0], ["M9", 224.632, 625.0], ["M9", 224.632, 675.0], ["M9", 224.632, 725.0], ["M9", 224.632, 775.0], ["M9", 224.632, 825.0], ["M9", 224.632, 875.0], ["M9", 224.632, 925.0], ["M9", 224.632, 975.0], ["M9", 224.632, 1025.0], ["M9", 224.632, 1075.0],
   ["M9", 274.632, 25.0], ["M9", 274.632, 75.0], ["M9", 274.632, 125.0], ["M9", 274.632, 175.0], ["M9", 274.632, 225.0], ["M9", 274.632, 275.0], ["M9", 274.632, 325.0], ["M9", 274.632, 375.0], ["M9", 274.632, 425.0], ["M9", 274.632, 475.0], ["M9", 274.632, 525.0], ["M9", 274.632, 575.0], ["M9", 274.632, 625.0], ["M9", 274.632, 675.0], ["M9", 274.632, 725.0], ["M9", 274.632, 775.0], ["M9", 274.632, 825.0], ["M9", 274.632, 875.0], ["M9", 274.632, 925.0], ["M9", 274.632, 975.0], ["M9", 274.632, 1025.0], ["M9", 274.632, 1075.0],
   ["M9", 324.632, 25.0], ["M9", 324.632, 75.0], ["M9", 324.632, 125.0], ["M9", 324.632, 175.0], ["M9", 324.632, 225.0], ["M9", 324.632, 275.0], ["M9", 324.632, 325.0], ["M9", 324.632, 375.0], ["M9", 324.632, 425.0], ["M9", 324.632, 475.0], ["M9", 324.632, 525.0], ["M9", 324.632, 575.0], ["M9", 324.632, 625.0], ["M9", 324.632, 675.0], ["M9", 324.632, 725.0], ["M9", 324.632, 775.0], ["M9", 324.632, 825.0], ["M9", 324.632, 875.0], ["M9", 324.632, 925.0], ["M9", 324.632, 975.0], ["M9", 324.632, 1025.0], ["M9", 324.632, 1075.0],
+  ["M9", 374.632, 25.0], ["M9", 374.632, 75.0], ["M9", 374.632, 125.0], ["M9", 374.632, 175.0], ["M9", 374.632, 225.0], ["M9", 374.632, 275.0], ["M9", 374.632, 325.0], ["M9", 374.632, 375.0], ["M9", 374.632, 425.0], ["M9", 374.632, 475.0], ["M9", 374.632, 525.0], ["M9", 374.632, 575.0], ["M9", 374.632, 625.0], ["M9", 374.632, 675.0], ["M9", 374.632, 725.0], ["M9", 374.632, 775.0], ["M9", 374.632, 825.0], ["M9", 374.632, 875.0], ["M9", 374.632, 925.0], ["M9", 374.632, 975.0], ["M9", 374.632, 1025.0], ["M9", 374.632, 1075.0],
 ]
 sources.VSS = [
-  ["M9", 49.632, 50.0], ["M9", 49.632, 100.0], ["M9", 49.632, 150.0], ["M9", 49.632, 200.0], ["M9", 49.632, 250.0], ["M9", 49.632, 300.0], ["M9", 49.632, 350.0], ["M9", 49.632, 400.0], ["M9", 49.632, 450.0], ["M9", 49.632, 500.0], ["M9", 49.632, 550.0], ["M9", 49.632, 600.0], ["M9", 49.632, 650.0], ["M9", 49.632, 700.0], ["M9", 49.632, 750.0], ["M9", 49.632, 800.0], ["M9", 49.632, 850.0], ["M9", 49.632, 900.0], ["M9", 49.632, 950.0], ["M9", 49.632, 1000.0], ["M9", 49.632, 1050.0],
-  ["M9", 99.632, 50.0], ["M9", 99.632, 100.0], ["M9", 99.632, 150.0], ["M9", 99.632, 200.0], ["M9", 99.632, 250.0], ["M9", 99.632, 300.0], ["M9", 99.632, 350.0], ["M9", 99.632, 400.0], ["M9", 99.632, 450.0], ["M9", 99.632, 500.0], ["M9", 99.632, 550.0], ["M9", 99.632, 600.0], ["M9", 99.632, 650.0], ["M9", 99.632, 700.0], ["M9", 99.632, 750.0], ["M9", 99.632, 800.0], ["M9", 99.632, 850.0], ["M9", 99.632, 900.0], ["M9", 99.632, 950.0], ["M9", 99.632, 1000.0], ["M9", 99.632, 1050.0],
-  ["M9", 149.632, 50.0], ["M9", 149.632, 100.0], ["M9", 149.632, 150.0], ["M9", 149.632, 200.0], ["M9", 149.632, 250.0], ["M9", 149.632, 300.0], ["M9", 149.632, 350.0], ["M9", 149.632, 400.0], ["M9", 149.632, 450.0], ["M9", 149.632, 500.0], ["M9", 149.632, 550.0], ["M9", 149.632, 600.0], ["M9", 149.632, 650.0], ["M9", 149.632, 700.0], ["M9", 149.632, 750.0], ["M9", 149.632, 800.0], ["M9", 149.632, 850.0], ["M9", 149.632, 900.0], ["M9", 149.632, 950.0], ["M9", 149.632, 1000.0], ["M9", 149.632, 1050.0],
-  ["M9", 199.632, 50.0], ["M9", 199.632, 100.0], ["M9", 199.632, 150.0], ["M9", 199.632, 200.0], ["M9", 199.632, 250.0], ["M9", 199.632, 300.0], ["M9", 199.632, 350.0], ["M9", 199.632, 400.0], ["M9", 199.632, 450.0], ["M9", 199.632, 500.0], ["M9", 199.632, 550.0], ["M9", 199.632, 600.0], ["M9", 199.632, 650.0], ["M9", 199.632, 700.0], ["M9", 199.632, 750.0], ["M9", 199.632, 800.0], ["M9", 199.632, 850.0], ["M9", 199.632, 900.0], ["M9", 199.632, 950.0], ["M9", 199.632, 1000.0], ["M9", 199.632, 1050.0],
-  ["M9", 249.632, 50.0], ["M9", 249.632, 100.0], ["M9", 249.632, 150.0], ["M9", 249.632, 200.0], ["M9", 249.632, 250.0], ["M9", 249.632, 300.0], ["M9", 249.632, 350.0], ["M9", 249.632, 400.0], ["M9", 249.632, 450.0], ["M9", 249.632, 500.0], ["M9", 249.632, 550.0], ["M9", 249.632, 600.0], ["M9", 249.632, 650.0], ["M9", 249.632, 700.0], ["M9", 249.632, 750.0], ["M9", 249.632, 800.0], ["M9", 249.632, 850.0], ["M9", 249.632, 900.0], ["M9", 249.632, 950.0], ["M9", 249.632, 1000.0], ["M9", 249.632, 1050.0],
-  ["M9", 299.632, 50.0], ["M9", 299.632, 100.0], ["M9", 299.632, 150.0], ["M9", 299.632, 200.0], ["M9", 299.632, 250.0], ["M9", 299.632, 300.0], ["M9", 299.632, 350.0], ["M9", 299.632, 400.0], ["M9", 299.632, 450.0], ["M9", 299.632, 500.0], ["M9", 299.632, 550.0], ["M9", 299.632, 600.0], ["M9", 299.632, 650.0], ["M9", 299.632, 700.0], ["M9", 299.632, 750.0], ["M9", 299.632, 800.0], ["M9", 299.632, 850.0], ["M9", 299.632, 900.0], ["M9", 299.632, 950.0], ["M9", 299.632, 1000.0], ["M9", 299.632, 1050.0],
-  ["M9", 349.632, 50.0], ["M9", 349.632, 100.0], ["M9", 349.632, 150.0], ["M9", 349.632, 200.0], ["M9", 349.632, 250.0], ["M9", 349.632, 300.0], ["M9", 349.632, 350.0], ["M9", 349.632, 400.0], ["M9", 349.632, 450.0], ["M9", 349.632, 500.0], ["M9", 349.632, 550.0], ["M9", 349.632, 600.0], ["M9", 349.632, 650.0], ["M9", 349.632, 700.0], ["M9", 349.632, 750.0], ["M9", 349.632, 800.0], ["M9", 349.632, 850.0], ["M9", 349.632, 900.0], ["M9", 349.632, 950.0], ["M9", 349.632, 1000.0], ["M9", 349.632, 1050.0],
+  ["M9", 49.632, 25.0], ["M9", 49.632, 75.0], ["M9", 49.632, 125.0], ["M9", 49.632, 175.0], ["M9", 49.632, 225.0], ["M9", 49.632, 275.0], ["M9", 49.632, 325.0], ["M9", 49.632, 375.0], ["M9", 49.632, 425.0], ["M9", 49.632, 475.0], ["M9", 49.632, 525.0], ["M9", 49.632, 575.0], ["M9", 49.632, 625.0], ["M9", 49.632, 675.0], ["M9", 49.632, 725.0], ["M9", 49.632, 775.0], ["M9", 49.632, 825.0], ["M9", 49.632, 875.0], ["M9", 49.632, 925.0], ["M9", 49.632, 975.0], ["M9", 49.632, 1025.0], ["M9", 49.632, 1075.0],
+  ["M9", 99.632, 25.0], ["M9", 99.632, 75.0], ["M9", 99.632, 125.0], ["M9", 99.632, 175.0], ["M9", 99.632, 225.0], ["M9", 99.632, 275.0], ["M9", 99.632, 325.0], ["M9", 99.632, 375.0], ["M9", 99.632, 425.0], ["M9", 99.632, 475.0], ["M9", 99.632, 525.0], ["M9", 99.632, 575.0], ["M9", 99.632, 625.0], ["M9", 99.632, 675.0], ["M9", 99.632, 725.0], ["M9", 99.632, 775.0], ["M9", 99.632, 825.0], ["M9", 99.632, 875.0], ["M9", 99.632, 925.0], ["M9", 99.632, 975.0], ["M9", 99.632, 1025.0], ["M9", 99.632, 1075.0],
+  ["M9", 149.632, 25.0], ["M9", 149.632, 75.0], ["M9", 149.632, 125.0], ["M9", 149.632, 175.0], ["M9", 149.632, 225.0], ["M9", 149.632, 275.0], ["M9", 149.632, 325.0], ["M9", 149.632, 375.0], ["M9", 149.632, 425.0], ["M9", 149.632, 475.0], ["M9", 149.632, 525.0], ["M9", 149.632, 575.0], ["M9", 149.632, 625.0], ["M9", 149.632, 675.0], ["M9", 149.632, 725.0], ["M9", 149.632, 775.0], ["M9", 149.632, 825.0], ["M9", 149.632, 875.0], ["M9", 149.632, 925.0], ["M9", 149.632, 975.0], ["M9", 149.632, 1025.0], ["M9", 149.632, 1075.0],
+  ["M9", 199.632, 25.0], ["M9", 199.632, 75.0], ["M9", 199.632, 125.0], ["M9", 199.632, 175.0], ["M9", 199.632, 225.0], ["M9", 199.632, 275.0], ["M9", 199.632, 325.0], ["M9", 199.632, 375.0], ["M9", 199.632, 425.0], ["M9", 199.632, 475.0], ["M9", 199.632, 525.0], ["M9", 199.632, 575.0], ["M9", 199.632, 625.0], ["M9", 199.632, 675.0], ["M9", 199.632, 725.0], ["M9", 199.632, 775.0], ["M9", 199.632, 825.0], ["M9", 199.632, 875.0], ["M9", 199.632, 925.0], ["M9", 199.632, 975.0], ["M9", 199.632, 1025.0], ["M9", 199.632, 1075.0],
+  ["M9", 249.632, 25.0], ["M9", 249.632, 75.0], ["M9", 249.632, 125.0], ["M9", 249.632, 175.0], ["M9", 249.632, 225.0], ["M9", 249.632, 275.0], ["M9", 249.632, 325.0], ["M9", 249.632, 375.0], ["M9", 249.632, 425.0], ["M9", 249.632, 475.0], ["M9", 249.632, 525.0], ["M9", 249.632, 575.0], ["M9", 249.632, 625.0], ["M9", 249.632, 675.0], ["M9", 249.632, 725.0], ["M9", 249.632, 775.0], ["M9", 249.632, 825.0], ["M9", 249.632, 875.0], ["M9", 249.632, 925.0], ["M9", 249.632, 975.0], ["M9", 249.632, 1025.0], ["M9", 249.632, 1075.0],
+  ["M9", 299.632, 25.0], ["M9", 299.632, 75.0], ["M9", 299.632, 125.0], ["M9", 299.632, 175.0], ["M9", 299.632, 225.0], ["M9", 299.632, 275.0], ["M9", 299.632, 325.0], ["M9", 299.632, 375.0], ["M9", 299.632, 425.0], ["M9", 299.632, 475.0], ["M9", 299.632, 525.0], ["M9", 299.632, 575.0], ["M9", 299.632, 625.0], ["M9", 299.632, 675.0], ["M9", 299.632, 725.0], ["M9", 299.632, 775.0], ["M9", 299.632, 825.0], ["M9", 299.632, 875.0], ["M9", 299.632, 925.0], ["M9", 299.632, 975.0], ["M9", 299.632, 1025.0], ["M9", 299.632, 1075.0],
+  ["M9", 349.632, 25.0], ["M9", 349.632, 75.0], ["M9", 349.632, 125.0], ["M9", 349.632, 175.0], ["M9", 349.632, 225.0], ["M9", 349.632, 275.0], ["M9", 349.632, 325.0], ["M9", 349.632, 375.0], ["M9", 349.632, 425.0], ["M9", 349.632, 475.0], ["M9", 349.632, 525.0], ["M9", 349.632, 575.0], ["M9", 349.632, 625.0], ["M9", 349.632, 675.0], ["M9", 349.632, 725.0], ["M9", 349.632, 775.0], ["M9", 349.632, 825.0], ["M9", 349.632, 875.0], ["M9", 349.632, 925.0], ["M9", 349.632, 975.0], ["M9", 349.632, 1025.0], ["M9", 349.632, 1075.0],
 ]
 
 # Hardened partition, eight copies of one layout

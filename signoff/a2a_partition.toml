@@ -62,6 +62,26 @@ model = ["tb/macros/fakeram_256x128.v"]
 name = "fakeram7_256x32"
 model = ["tb/macros/fakeram7_256x32.v"]
 
+# Structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the scan stitching places where a chain passes from one clock-gate branch to another"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "spine_header[3]", "spine_header[4]", "spine_header[5]", "spine_header[6]", "spine_header[7]", "spine_header[8]",
+  "spine_header[19]", "spine_header[20]", "spine_header[21]", "spine_header[22]", "spine_header[23]", "spine_header[24]",
+  "spine_header[35]", "spine_header[36]", "spine_header[37]", "spine_header[38]", "spine_header[39]", "spine_header[40]",
+  "spine_header[51]", "spine_header[52]", "spine_header[53]", "spine_header[54]", "spine_header[55]", "spine_header[56]",
+  "spine_header[67]", "spine_header[68]", "spine_header[69]", "spine_header[70]", "spine_header[71]", "spine_header[72]",
+  "spine_header[83]", "spine_header[84]", "spine_header[85]", "spine_header[86]", "spine_header[87]", "spine_header[88]",
+  "spine_header[99]", "spine_header[100]", "spine_header[101]", "spine_header[102]", "spine_header[103]", "spine_header[104]",
+  "spine_header[115]", "spine_header[116]", "spine_header[117]", "spine_header[118]", "spine_header[119]", "spine_header[120]",
+]
+reason = "bits 8 to 3 of each lane's header are the source and destination ranks: the lane is the source, and each partition has its own spine_valid per lane, raised only for beats addressed to it, so the partition reads the collective ID and the beat within the chunk alone"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
