@@ -407,9 +407,12 @@ moderate when the plan would fail a target or a check but no data is at risk.
        stand in one column, so its shortest tree runs along their west
        edge, where the partitions' abstracts leave only M7. The top's first
        global route put 833% of the fillable tracks there.
-     - Vertical routing on M5 and M7 is barred from a band along that edge,
-       so the trunks stand in the strip and reach the pins by short stubs.
-     - the top's global route (engine routing record)
+     - Open. A band along that edge barred to vertical routing on M5 and
+       M7 (to move the trunks into the strip, with short stubs to the pins)
+       raised the overflow from 373,189 to 526,319 tracks, the worst gcell
+       now just east of the band. The top is routed with that overflow, and
+       its detailed route ends with violations.
+     - the top's global route, run E5
 
 The DR-14 case needs a write granted to a bank in the last cycle before the
 drain reserves it, for another live column of that bank.

@@ -2,22 +2,39 @@ Runs
 ====
 
 Every run that decided something, with the stage it reached. Slack is setup
-at the slow corner in func mode with estimated wires, scan flops, clock gates,
-5% OCV and the 21 ps uncertainty. No run has a clock tree or routing yet, so
-hold, overflow after detailed routing and DRC are not measured.
+at the slow corner in func mode, with scan flops, clock gates, 5% OCV and the
+21 ps uncertainty, on estimated wires up to placement, on global routes at GR
+and on extracted wires after detailed routing. Hold is the worst hold slack
+of the same report at either corner. Runs G1 to G14 are the partition's
+global-route runs of runs/partition_routing.rst; their overflow is the global
+router's total in tracks.
 
-=====  =========  =======  =====================  =========  ========  ====  ==================  ===  =================================  ===============================
-Run    Level      Commit   Stage reached          WNS (ps)   TNS (ns)  Hold  Overflow            DRC  Area                               Record
-=====  =========  =======  =====================  =========  ========  ====  ==================  ===  =================================  ===============================
-P1     partition  66a78f9  placement              -482       -512.7    --    none warned (GR)    --   38,709 cells, 62.7%                partition_first_placement.rst
-E1     top        fb354c0  placement              -7,543     -260      --    14% of die (GR)     --   39,682 cells + 38,648 rep.         engine_first_placement.rst
-E2     top        713314d  placement              -0.14      -0.0001   --    --                  --   40,700 cells                       engine_first_placement.rst
-P2     partition  c8b4e05  placement              -23.5      -0.066    --    --                  --   36,255 cells, 65.3%                partition_retiming.rst
-E3     top        90ab494  placement              0          0         --    --                  --   40,700 cells + 37,301 rep., 67%     partition_retiming.rst
-C1     both       1b22554  placement, CI checks   -23.5 / 0  -0.066    --    --                  --   36,255 / 40,712 cells, 65.0%       ci_checks.rst
-E4     top        2e11af6  placement              0          0         --    --                  --   37,556 rep., SLVT 1.3%             ci_checks.rst
-C2     both       f5e8d90  placement, CI checks   -23.5 / 0  -0.066    --    --                  --   36,255 / 40,712 cells, SLVT 1.3%   ci_checks.rst
-=====  =========  =======  =====================  =========  ========  ====  ==================  ===  =================================  ===============================
+===  =========  ========  ====================  =========  ========  =====  ================  ======  ================================  =============================
+Run  Level      Commit    Stage reached         WNS (ps)   TNS (ns)  Hold   Overflow          DRC     Area                              Record
+===  =========  ========  ====================  =========  ========  =====  ================  ======  ================================  =============================
+P1   partition  66a78f9   placement             -482       -512.7    --     none warned (GR)  --      38,709 cells, 62.7%               partition_first_placement.rst
+E1   top        fb354c0   placement             -7,543     -260      --     14% of die (GR)   --      39,682 cells + 38,648 rep.        engine_first_placement.rst
+E2   top        713314d   placement             -0.14      -0.0001   --     --                --      40,700 cells                      engine_first_placement.rst
+P2   partition  c8b4e05   placement             -23.5      -0.066    --     --                --      36,255 cells, 65.3%               partition_retiming.rst
+E3   top        90ab494   placement             0          0         --     --                --      40,700 cells + 37,301 rep., 67%   partition_retiming.rst
+C1   both       1b22554   placement, CI checks  -23.5 / 0  -0.066    --     --                --      36,255 / 40,712 cells, 65.0%      ci_checks.rst
+E4   top        2e11af6   placement             0          0         --     --                --      37,556 rep., SLVT 1.3%            ci_checks.rst
+C2   both       f5e8d90   placement, CI checks  -23.5 / 0  -0.066    --     --                --      36,255 / 40,712 cells, SLVT 1.3%  ci_checks.rst
+G1   partition  9c6b093+  global route          --         --        --     128,006           --      250 x 125 um                      partition_routing.rst
+G7   partition  9c6b093+  global route          -101       --        --     32,759            --      272.16 x 125 um                   partition_routing.rst
+G9   partition  9c6b093+  global route          -101       -121.7    +7.9   103               --      280.8 x 125 um                    partition_routing.rst
+G12  partition  9c6b093+  global route          -42.8      -31.0     +0.9   218               --      9,800 hold buffers                partition_routing.rst
+G13  partition  9c6b093+  global route          -85.7      -1.36     +3.5   334               --      2,691 hold buffers                partition_routing.rst
+P3   partition  54d1ad4   GDS                   -6.07      -0.127    -27.0  92 (GR)           0       106,069 instances, 60.6%          partition_routing.rst
+E5   top        2c0aa2b+  GDS, route not clean  +4.6       0         -71    526,319 (GR)      3.29 M  609,374 instances, 69%            engine_routing.rst
+S1   partition  54d1ad4   whole sign-off        met        0         met    --                --      OPEN: 3 checks fail               partition_routing.rst
+===  =========  ========  ====================  =========  ========  =====  ================  ======  ================================  =============================
+
+A commit with a + means the working tree after that commit; the flow that
+the G runs led to was committed as 54d1ad4, and E5's changes to the top's
+route steps with its record. S1 is the whole sign-off run of the P3 layout
+(runs/signoff.csv); its slack column is sign-off's, over every mode at both
+corners.
 
 P1's WNS excludes the scan inputs, which its constraints still timed into the
 scan flops' SI pins (-2,429 ps). E1's figure is dominated by the clock-mux
@@ -26,4 +43,5 @@ leak; with the leak blocked in a scratch copy of the constraints it read
 
 The pictures in runs/pictures/ were made by the flows' picture targets
 (``make partition-picture`` and ``make engine-picture``) from the placed
-layouts of runs P2 and E3, and scaled with ImageMagick's convert.
+layouts of runs P2 and E3 and, for a2a_partition_routed_small.png, the routed
+layout of run P3, and scaled with ImageMagick's convert.

@@ -7,8 +7,9 @@ filler_placement $filler_cells
 global_connect
 check_placement -verbose
 
-# One set of extraction rules serves every corner.
-extract_parasitics -ext_model_file $rcx_rules
+# One set of extraction rules serves every corner. The top's route still
+# ends with router violations, so extraction keeps its result despite them.
+extract_parasitics -ext_model_file $rcx_rules -allow_connection_faults
 foreach corner {slow typical fast} {
   write_spef $build/final_$corner.spef
 }

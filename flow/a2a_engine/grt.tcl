@@ -21,16 +21,28 @@ foreach layer_name {M5 M7} {
     [expr {round(($stack_left + $trunk_keepout_east) * $dbu)}] [expr {round(($stack_bottom + $stack_height) * $dbu)}]
 }
 
+set repair_overflow_limit 1000
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_route -congestion_report_file $build/reports/grt_congestion.rpt -verbose -allow_congestion
 
+# Repair on global routes only once they fit: on an overflowing route the
+# detours make the spine's wires read several times too long, and repair
+# spent half an hour on 7,000 endpoints without gain.
 estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_route -end_incremental
+set congestion [open $build/reports/grt_congestion.rpt]
+set overflow [regexp -all -line {^violation type} [read $congestion]]
+close $congestion
+puts "congested gcell edges after global route: $overflow"
+if {$overflow < $repair_overflow_limit} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental
+} else {
+  puts "timing repair skipped at this overflow"
+}
 
 estimate_parasitics -global_routing
 timing_report $build/reports/grt_timing.rpt

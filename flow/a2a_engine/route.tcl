@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] late.tcl]
 open_stage 10_grt
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set repair_violation_limit 1000
 detailed_route \
   -output_drc $build/reports/route_drc.rpt \
   -bottom_routing_layer [lindex [split $signal_layers -] 0] \
@@ -11,8 +12,16 @@ detailed_route \
   -droute_time_limit $route_time_limit \
   -verbose 1
 
-# Timing repair on extracted wires, and the last router markers
-if {[info exists ::env(ROUTE_REPAIR_HOOK)]} {
+# Timing repair on extracted wires, and the last router markers. A route
+# that ends with many violations is saved as it is: repair would reroute it
+# round after round without closing.
+set violations [detailed_route -check_only]
+if {![string is integer -strict $violations]} {
+  set violations [llength [split [read [set drc [open $build/reports/route_drc.rpt]]] "\n"]]
+  close $drc
+}
+puts "router violations left: $violations"
+if {$violations < $repair_violation_limit && [info exists ::env(ROUTE_REPAIR_HOOK)]} {
   source $::env(ROUTE_REPAIR_HOOK)
 }
 

@@ -82,17 +82,17 @@ $(PARTITION_BUILD)/final.gds: $(PARTITION_BUILD)/final.def flow/common/stream_gd
 	$(call stream_gds,$<,$(KIT_LEFS) $(foreach macro,$(PARTITION_MACROS),$(ASAP7_DIR)/lef/$(macro).lef),$(KIT_GDS),$@)
 
 # Picture of the placed partition
-$(PARTITION_BUILD)/placed.png: $(PARTITION_BUILD)/placed.def $(PARTITION_FLOW)/picture.tcl
-	BUILD_DIR=$(abspath $(PARTITION_BUILD)) QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -gui -exit $(PARTITION_FLOW)/picture.tcl > $(PARTITION_BUILD)/picture.log 2>&1 \
-	  || { tail -20 $(PARTITION_BUILD)/picture.log; exit 1; }
+$(PARTITION_BUILD)/%.png: $(PARTITION_BUILD)/%.def $(PARTITION_FLOW)/picture.tcl
+	BUILD_DIR=$(abspath $(PARTITION_BUILD)) PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit $(PARTITION_FLOW)/picture.tcl \
+	  > $(PARTITION_BUILD)/picture_$*.log 2>&1 || { tail -20 $(PARTITION_BUILD)/picture_$*.log; exit 1; }
 
 .PHONY: partition-synth partition-floorplan partition-place partition-picture partition-clean partition-final
 partition-synth: $(PARTITION_BUILD)/synth.v
 partition-floorplan: $(PARTITION_BUILD)/2_5_scan.odb
 partition-place: $(PARTITION_BUILD)/placed.def
 	@sed -n '/^Design area/p;/^wns/p;/^tns/p' $(PARTITION_BUILD)/placed_timing.rpt
-partition-picture: $(PARTITION_BUILD)/placed.png
+partition-picture: $(PARTITION_BUILD)/placed.png $(PARTITION_BUILD)/final.png
 partition-final: $(PARTITION_BUILD)/final.gds
 	@cat $(PARTITION_BUILD)/final_summary.rpt
 partition-clean:

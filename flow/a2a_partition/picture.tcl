@@ -1,4 +1,4 @@
-# Picture of the placed partition
+# Picture of the partition, placed or routed
 
 source [file dirname [info script]]/config.tcl
 source [file dirname [info script]]/../common/platform.tcl
@@ -10,11 +10,11 @@ foreach lef $cell_lefs {
 foreach macro $macro_names {
   read_lef [macro_lef $macro]
 }
-read_def $::env(BUILD_DIR)/placed.def
+read_def $::env(PICTURE_DEF)
 
 # Cells and macros only; the grid would hide them
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 
 # Without -area the offscreen window has no size and nothing is written.
-save_image -area [list 0 0 $die_width $die_height] -resolution 0.1 $::env(BUILD_DIR)/placed.png
+save_image -area [list 0 0 $die_width $die_height] -resolution 0.1 $::env(PICTURE_PNG)

@@ -20,12 +20,30 @@ module fakeram_256x128 (
   end
 
   // Stuck-at-1 on bit 5 of the instance named by +sram_stuck=NAME, matched
-  // against the end of its hierarchical path
+  // against the end of its hierarchical path. In a flattened netlist the
+  // path holds escaped names, and a u_ in front of a generate block's name,
+  // so both are taken out before the match.
+  function automatic string plain_path(string name);
+    string result;
+    result = "";
+    for (int i = 0; i < name.len(); i++) begin
+      if (name[i] != "\\" && name[i] != " ") begin
+        result = {result, string'(name[i])};
+      end
+    end
+    for (int i = 0; i + 10 < result.len(); i++) begin
+      if (result.substr(i, i + 10) == ".u_gen_bank") begin
+        result = {result.substr(0, i), result.substr(i + 3, result.len() - 1)};
+      end
+    end
+    return result;
+  endfunction
+
   string target;
   string path;
   initial begin
     stuck_mask = '0;
-    path = $sformatf("%m");
+    path = plain_path($sformatf("%m"));
     if ($value$plusargs("sram_stuck=%s", target)) begin
       if (target.len() > 0 && target.len() <= path.len()) begin
         if (path.substr(path.len() - target.len(), path.len() - 1) == target) begin

@@ -2,34 +2,43 @@
 
 Taupo-A2A is the all-to-all transpose engine of one eight-rank group of a scale-up switch, in ASAP7 at 1.4 GHz. Eight ingress links of 256 bits send every collective's chunks, the engine writes each beat into the partition of its destination rank, and each partition drains its complete column, in source-rank order, on its own egress link. The design has two levels: eight identical hardened partitions (`a2a_partition`, 12 SRAM macros each, 96 in all) and the top (`a2a_engine`) with the parsers, the spine, the register port, the TAP with its IEEE 1687 network and the BIST sequencer.
 
-![Placed top: eight partitions against the east edge, parsers and hub in the west strip](runs/pictures/a2a_engine_placed_small.png)
+![Routed partition: input logic west of the macro row, drain and egress at the east end](runs/pictures/a2a_partition_routed_small.png)
 
 ## Status
 
-The RTL, testbench, constraints and the flow through placement are in place at full size at both levels. Nothing is routed yet, so the design is **not signed off**. Each figure below names the run that gave it: C1 and C2 are the CI checks (`make test`) on fresh clones of commits 1b22554 and f5e8d90, and the others are described in `runs/table.rst`. The figures of C2 hold for the current commit, which changes only documents and records after it.
+Both levels are taken through clock trees, routing, fill, extraction and GDS at full size by `make signoff`. The partition is routed clean and has had a whole sign-off run; the top is routed but not clean, so neither level is signed off. Each figure below names its run in `runs/table.rst`: P3 is the routed partition and S1 its whole sign-off run, both on the flow of commit 54d1ad4 (the layout that later commits rebuild is the same to the byte); E5 is the top's routing on commit 2c0aa2b; C2 is the last CI run (commit f5e8d90) for the figures that no later run has measured again.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Drain throughput, destination-rotating workload | at least 2.865 Tb/s | 2.8683 Tb/s | sign-off bench, run C2 |
+| Drain throughput, destination-rotating workload | at least 2.865 Tb/s | 2.8683 Tb/s | sign-off bench, runs C2 and S1 |
 | Ingress pin to beat written, no contention | at most 9 cycles | 8 far, 7 near | `make latency`, run C2 |
 | Egress pop to beat at the east pin | at most 7 cycles | 5 | `make latency`, run C2 |
-| Partition size | 38,000 cells planned | 36,255 synthesized | run C1 |
-| Top size | 24,000 cells planned | 40,712 synthesized, 37,556 repeaters at placement | run C2 |
-| Partition placed WNS at SS, func, with scan, OCV and uncertainty | no worse than -36 ps | -23.5 ps | run C1 |
-| Top placed WNS at SS, func | no worse than -36 ps | 0 (met) | run C2 |
-| Partition utilization | 63% | 65.0% | run C1 |
-| Scan chains, lengths within 2% | 6 and 8 | 6 x 1,947-1,948 and 8 x 2,301-2,302 | runs C1, C2 |
-| Placed netlist equal to the RTL | proved | proved at both levels | `make equivalence`, run C2 |
+| Partition, every mode at SS and FF (sign-off slack) | met | met: 72 of 72 slack items pass | run S1 |
+| Partition utilization | 63% | 60.6% after routing (outline 280.8 x 125 um, see DR-30) | run P3 |
+| Partition routing | clean | 0 router violations, 0 wiring faults; sign-off routing, placement, macros, grid, LVS pass | runs P3, S1 |
+| Partition static IR drop (sign-off) | at most 1% in the partition | passes | run S1 |
+| Partition clock tree | balanced, SRAMs early | skew 35.7 ps SS / 26.4 ps FF; SRAM clock 50 to 64 ps ahead at SS | `make clock-tree-partition`, run P3 |
+| Top, every mode at SS and FF | met | not signed off: its route ends with 3.29 million violations | run E5 |
+| Top clock tree, partitions aligned (DR-11) | within 30 ps | -14.7 to +11.4 ps; top skew 30.5 ps SS | `make clock-tree-engine` on the tree of run E5 |
+| Scan chains, shift through every chain on the netlists | pass | partition 6 chains pass on the routed netlist | `make gatesim-scan-partition`, run P3 |
+| Routed partition netlist equal to the RTL | proved | proved by the equivalence checker in 18 s; sign-off equiv and rtl pass | run P3, S1 |
 | Mutants caught (sign-off) | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | run C2 |
-| Every mode closes at SS and FF after routing | met | not run (no routed layout) | open |
-| SLVT share, placed | at most 25% of cells | partition 2.6%, top 1.3% (29.2% before the repeaters moved to LVT, run C1) | run C2 |
-| Hold buffers | under 7% of cell area | not measured (no clock tree) | open |
-| Static IR drop | at most 3% per rail | not run | open |
-| BIST over all 96 macros on the final netlist | passes | passes on RTL only | open |
+| Coverage of lines and branches | 90% | 99.7% lines, 97.3% branches (top with the partitions) | sign-off coverage check of the top; the partition passes in S1 |
+| SLVT share | at most 25% of cells | not measured on the routed layouts | open |
+| Hold buffers | under 7% of cell area | 2,691 hold buffers in the partition; the share is not measured on the routed layout | open |
+| Static IR drop at 1.25 times load, summed over the levels | at most 3% per rail | not run on the routed layouts | open |
+| BIST over all 96 macros on the final netlist | passes | passes on the placed netlists; not run on the routed ones | open |
 
-Closed: the function at RTL (all twelve testbench runs, the protocol models, the mutant bars), both latencies, placement of both levels at full size on the designed floorplan, placed setup at SS in func mode at both levels, equivalence of the placed netlists, the floorplan and scan targets.
+Closed: the function at RTL, both latencies, the partition's routed layout (clean route, every mode's slack at both corners, LVS, grid, IR in the partition, equivalence, crossings, coverage), the top's clock tree with the partitions aligned to it.
 
-Open: clock trees, routing, GDS, the full sign-off in every mode at both corners, hold, IR drop, the hold-buffer share, gate-level BIST, coverage, and capture-mode timing of the TAP and register-port logic. The CI checks took 31 minutes in run C2 (39 in C1, which built everything from nothing), against an aim of 30. Every miss that sign-off sees is listed in `signoff/pending` with its figure, and the known weaknesses are listed in `doc/design_review.rst`.
+Open, and listed with figures in `signoff/pending` and `doc/design_review.rst`:
+
+- The top does not route: each spine net joins the same pin of all eight partitions, which stand in one column, and the router crowds the trunks against the partitions' west edge (DR-34). Its GDS is written from that route for the flow's sake and is not fit for sign-off; its whole sign-off run has not been made.
+- Partition sign-off run S1: 19 scan-enable pins over the slew limit and 268 bare spine inputs (both need an ECO on the routed partition), and two stuck-macro BIST runs on the netlists that the SRAM models missed (fixed in the models, not yet repeated on the netlists).
+- The project's own checks on the routed layouts: flat timing, SLVT share and hold-buffer area, the summed IR case, the four-state reset simulation and BIST from the TAP on the final netlists are written and seen to fail on their bad inputs, but have not run on the routed top.
+- Lockup latches at the top only between clock roots (DR-33).
+- CI through routing is written (`make test`) and has not been run end to end; the last CI run (C2) covered the flow to placement.
+- RTL freeze is not declared: the top still needs its routing, which may call for changes at the spine.
 
 ## Building and testing
 
@@ -37,8 +46,10 @@ The project needs the installed sign-off command `signoff` (the project's sign-o
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI checks: sign-off's lock, design, bench and mutant checks, latency, both levels through placement, the early sign-off run on each placed layout, the floorplan check and its failing case, equivalence |
-| `make partition`, `make engine` | one level through placement, with its picture |
+| `make test` | the CI checks: sign-off's lock, design, bench, mutant and coverage checks, latency, both levels to GDS, the early and the layout sign-off checks on each level, the floorplan check, equivalence, and the project's own checks, each with its failing input |
+| `make signoff` | both levels from the RTL to GDS, the whole sign-off run of each level (recorded in `runs/signoff.csv`), and the project's own checks |
+| `make partition`, `make engine` | one level to GDS, with its pictures |
+| `make handoff` | the hand-off views of each level: Liberty per corner, LEF, SDC per mode (GDS, netlist and SPEF per corner are `build/LEVEL/final.*`) |
 | `make model` | the two protocol models (outside CI, about six minutes) |
 | `make latency` | ingress and egress latency in simulation |
 
@@ -52,7 +63,7 @@ The project needs the installed sign-off command `signoff` (the project's sign-o
 | `tb/` | the engine testbench and the behavioural SRAM models, in which a write replaces the word |
 | `model/` | the reference model of the scoreboard, and the Murphi protocol models |
 | `constraints/` | SDC by mode at each level |
-| `flow/` | floorplan, pins, macros, grid, scan and placement scripts by level |
+| `flow/` | floorplan, pins, macros, grid, scan, placement, clock tree, routing, fill, hand-off views and GDS scripts by level |
 | `tools/` | everything that names the team's tools: synthesis script, make include, hooks, equivalence jobs |
 | `signoff/`, `designs/` | sign-off configuration, locked limits and the pending list |
 | `scripts/`, `tests/cases/` | the project's own checks and their inputs |
