@@ -390,8 +390,11 @@ moderate when the plan would fail a target or a check but no data is at risk.
      - The egress error flag, the top bit of the egress output register, had
        no reset, so egress{n}_error was unknown from reset until the first
        beat.
-     - The flag is held low in reset.
-     - the four-state reset simulation of the netlist (make gatesim-reset-x)
+     - The flag is held low in reset. On the routed netlists the four-state
+       simulation still shows the eight error outputs unknown after reset,
+       and the cause there is not found yet (listed in the pending list).
+     - the four-state reset simulation of the netlist (make gatesim-reset-x),
+       which still fails
    * - DR-33
      - moderate
      - The top's scan stitching puts lockup latches only between clock

@@ -20,14 +20,16 @@ Both levels are taken through clock trees, routing, fill, extraction and GDS at 
 | Partition clock tree | balanced, SRAMs early | skew 35.7 ps SS / 26.4 ps FF; SRAM clock 50 to 64 ps ahead at SS | `make clock-tree-partition`, run P3 |
 | Top, every mode at SS and FF | met | not signed off: its route ends with 3.29 million violations | run E5 |
 | Top clock tree, partitions aligned (DR-11) | within 30 ps | -14.7 to +11.4 ps; top skew 30.5 ps SS | `make clock-tree-engine` on the tree of run E5 |
-| Scan chains, shift through every chain on the netlists | pass | partition 6 chains pass on the routed netlist | `make gatesim-scan-partition`, run P3 |
+| Scan chains, shift through every chain on the netlists | pass | all 56 chains pass on the routed netlists (6 per partition, 8 at the top, 1,947 to 2,302 flops) | `make gatesim-scan-engine`, runs P3 and E5 |
 | Routed partition netlist equal to the RTL | proved | proved by the equivalence checker in 18 s; sign-off equiv and rtl pass | run P3, S1 |
 | Mutants caught (sign-off) | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | run C2 |
 | Coverage of lines and branches | 90% | 99.7% lines, 97.3% branches (top with the partitions) | sign-off coverage check of the top; the partition passes in S1 |
-| SLVT share | at most 25% of cells | not measured on the routed layouts | open |
-| Hold buffers | under 7% of cell area | 2,691 hold buffers in the partition; the share is not measured on the routed layout | open |
-| Static IR drop at 1.25 times load, summed over the levels | at most 3% per rail | not run on the routed layouts | open |
-| BIST over all 96 macros on the final netlist | passes | passes on the placed netlists; not run on the routed ones | open |
+| SLVT share | at most 25% of cells | partition 4.0%, top 0.8% | `make cell-share`, runs P3 and E5 |
+| Hold buffers | under 7% of cell area | partition 2.72%; top 10.81% (17,722 buffers), missed | `make cell-share`, runs P3 and E5 |
+| Static IR drop at 1.25 times load, summed over the levels | at most 3% per rail | through the partitions 1.38% VDD, 2.22% VSS; the top's east column 18.7% on VSS, missed | `make ir-summary`, runs P3 and E5 |
+| BIST over all 96 macros from the TAP on the final netlist | passes | passes, done after 11,960 core cycles | `make gatesim-bist`, runs P3 and E5 |
+| No control output unknown after reset (four states) | none | egress0_error to egress7_error unknown, missed | `make gatesim-reset-x`, runs P3 and E5 |
+| Partition DRC | clean | sign-off drc passes | run S1 |
 
 Closed: the function at RTL, both latencies, the partition's routed layout (clean route, every mode's slack at both corners, LVS, grid, IR in the partition, equivalence, crossings, coverage), the top's clock tree with the partitions aligned to it.
 
@@ -35,7 +37,7 @@ Open, and listed with figures in `signoff/pending` and `doc/design_review.rst`:
 
 - The top does not route: each spine net joins the same pin of all eight partitions, which stand in one column, and the router crowds the trunks against the partitions' west edge (DR-34). Its GDS is written from that route for the flow's sake and is not fit for sign-off; its whole sign-off run has not been made.
 - Partition sign-off run S1: 19 scan-enable pins over the slew limit and 268 bare spine inputs (both need an ECO on the routed partition), and two stuck-macro BIST runs on the netlists that the SRAM models missed (fixed in the models, not yet repeated on the netlists).
-- The project's own checks on the routed layouts: flat timing, SLVT share and hold-buffer area, the summed IR case, the four-state reset simulation and BIST from the TAP on the final netlists are written and seen to fail on their bad inputs, but have not run on the routed top.
+- The project's own checks on the routed layouts: the top's hold-buffer share (10.81%), the VSS drop of the top's east column and the egress error outputs unknown after reset miss. Flat timing across the hierarchy is written and seen to fail on its bad input but has not run on the routed layouts, since the top's extraction rests on a route with violations.
 - Lockup latches at the top only between clock roots (DR-33).
 - CI through routing is written (`make test`) and has not been run end to end; the last CI run (C2) covered the flow to placement.
 - RTL freeze is not declared: the top still needs its routing, which may call for changes at the spine.
