@@ -1,0 +1,93 @@
+Own checks on the routed layouts
+================================
+
+The project's own checks, run on the routed partition (run P3) and the routed
+top (run E5) with the make targets named below. Each excerpt is the check's
+summary as printed.
+
+make cell-share
+---------------
+
+::
+
+   level             cells    SLVT   share  left out   area um2   hold  area um2   share
+   a2a_partition     43242    1736    4.0%     62827     7898.7   2691     214.5   2.72%
+                  2214 of the left-out fill and tap cells are SLVT
+   a2a_engine        97153     790    0.8%    512221    13528.5  17722    1463.0  10.81%
+                  831 of the left-out fill and tap cells are SLVT
+
+   FAIL hold a2a_engine: 10.81% of the cell area, limit under 7%
+   CELL SHARE FAIL
+
+make gatesim-bist
+-----------------
+
+::
+
+   done_all after 2 polls, 8.5 us after start_all (11960 core cycles)
+   partition  done  fail (TAP)     BIST_RESULT   result
+   0          1     000000000000   00010000      pass
+   1          1     000000000000   00010000      pass
+   2          1     000000000000   00010000      pass
+   3          1     000000000000   00010000      pass
+   4          1     000000000000   00010000      pass
+   5          1     000000000000   00010000      pass
+   6          1     000000000000   00010000      pass
+   7          1     000000000000   00010000      pass
+   BIST PASS: 96 macros in 8 partitions done and passed
+
+make gatesim-scan-engine (last lines)
+-------------------------------------
+
+::
+
+   partition 7 chain 3       53    1948    1948        no  pass
+   partition 7 chain 4       54    1948    1948        no  pass
+   partition 7 chain 5       55    1947    1947       yes  pass
+   SCAN PASS: 56 chains
+
+make gatesim-reset-x
+--------------------
+
+::
+
+   egress3_error             22.8 ns       never  FAIL: unknown at 25.8 ns
+   egress4_error             22.8 ns       never  FAIL: unknown at 25.8 ns
+   egress5_error             22.8 ns       never  FAIL: unknown at 25.8 ns
+   egress6_error             22.8 ns       never  FAIL: unknown at 25.8 ns
+   egress7_error             22.8 ns       never  FAIL: unknown at 25.8 ns
+   reg_ack                   22.8 ns     11.5 ns  pass
+   reg_rdata                 22.8 ns     11.5 ns  pass
+   tdo                      133.1 ns    103.6 ns  pass
+   ERROR: scripts/gatesim/engine_reset_tb.sv:146: RESET X FAIL: 8 outputs unknown after reset, 0 other errors
+
+make ir-summary
+---------------
+
+::
+
+   static IR drop against 3.0 % of 0.7 V (21.0 mV) per rail
+   rail level           drop_mv drop_pct limit_pct  where
+   VDD  a2a_partition     2.813    0.402      1.00  clkbuf_leaf_47_core_clk (4.48, 64.53), with u_partition4's activity
+   VDD  a2a_engine        6.860    0.980      2.00  at u_partition1's pins
+   VDD  sum               9.639    1.377      3.00  u_partition5: 2.813 inside, 6.826 at its pins
+   VDD  a2a_engine       13.048    1.864      3.00  top's own cells, at rebuffer31866 (107.95, 958.77)
+   VSS  a2a_partition     3.481    0.497      1.00  sram_clock_buffer (4.75, 0.00), with u_partition0's activity
+   VSS  a2a_engine       12.084    1.726      2.00  at u_partition0's pins
+   VSS  sum              15.565    2.224      3.00  u_partition0: 3.481 inside, 12.084 at its pins
+   VSS  a2a_engine      130.601   18.657      3.00  top's own cells, at output2370 (390.72, 65.88)
+   IR FAIL: VSS at the top's output2370 (390.72, 65.88) drops 130.601 mV (18.657 %), over 3.0 %
+
+make clock-tree-partition, make clock-tree-engine
+-------------------------------------------------
+
+::
+
+   Summary: a2a_partition slow (6_final.odb, extracted parasitics): utilization 60.6%, 773 clock buffers, core_clk skew 35.7 ps, SRAM offsets -63.8 to -50.0 ps, PASS
+   Summary: a2a_partition fast (6_final.odb, extracted parasitics): utilization 60.6%, 773 clock buffers, core_clk skew 26.4 ps, SRAM offsets -33.3 to -18.6 ps, PASS
+   Summary: a2a_engine slow (9_cts.odb, estimated parasitics): utilization 69.0%, 1346 clock buffers, cfg_clk skew 4.6 ps, core_clk skew 30.5 ps, tck skew 11.2 ps, partition alignment -14.7 to +0.1 ps, PASS
+   Summary: a2a_engine fast (9_cts.odb, estimated parasitics): utilization 69.0%, 1346 clock buffers, cfg_clk skew 3.4 ps, core_clk skew 18.5 ps, tck skew 9.2 ps, partition alignment -1.6 to +11.4 ps, PASS
+
+The engine's clock figures are from its clock-tree step (9_cts.odb, estimated
+wires), since the top's route is not fit for extraction. Flat timing across
+the hierarchy was not run on these layouts for the same reason.
