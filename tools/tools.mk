@@ -42,7 +42,7 @@ simulate = $(SIMULATION_TOOL) sim -f $(1) --top $(2) --seed 1 $(4) > $(3) 2>&1 \
 # Every tool the flow and the checks call must be installed
 .PHONY: tools-check
 tools-check:
-	@for tool in $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(SIMULATION_TOOL) $(EQUIVALENCE_TOOL) signoff openroad verilator; do \
+	@for tool in $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(SIMULATION_TOOL) $(EQUIVALENCE_TOOL) signoff openroad verilator klayout; do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 	@$(SYNTHESIS_TOOL) --version; $(LAYOUT_TOOL) -version; $(EQUIVALENCE_TOOL) --version; signoff --version
