@@ -453,3 +453,13 @@ from entry 0 instead of the head (the first beat of a collective for a
 partition always lands in entry 0), and a slot never marked complete (it
 matters only when a 7-bit ID repeats 128 collectives late, a partner fault
 that the sequence check cannot see).
+
+The partition's own draw, in its whole sign-off run S1, caught 25 of 30 (26
+are needed). Its survivors show what the bench does not look at: a stuck macro
+is planted in one position only (bank 2's high word), so a BIST compare
+reduction of another bank's low word can stick unseen; an idle macro's enable
+is never checked, so a check macro enabled all the time passes; a march with
+one address bit of one bank's BIST copy inverted still passes on fault-free
+memories; and bank priority and one bit of the drain's staged bank change only
+the order of accesses that the scoreboard does not compare. Tests for these
+are not written yet.
