@@ -22,7 +22,7 @@ Both levels are taken through clock trees, routing, fill, extraction and GDS at 
 | Top clock tree, partitions aligned (DR-11) | within 30 ps | -14.7 to +11.4 ps; top skew 30.5 ps SS | `make clock-tree-engine` on the tree of run E5 |
 | Scan chains, shift through every chain on the netlists | pass | all 56 chains pass on the routed netlists (6 per partition, 8 at the top, 1,947 to 2,302 flops) | `make gatesim-scan-engine`, runs P3 and E5 |
 | Routed partition netlist equal to the RTL | proved | proved by the equivalence checker in 18 s; sign-off equiv and rtl pass | run P3, S1 |
-| Mutants caught (sign-off) | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | run C2 |
+| Mutants caught (sign-off) | 26 of 30, 14 of 20 in control | top's draw 27 of 30 and 19 of 20 (run C2); partition's draw 25 of 30, missed, control passes (run S1) | runs C2, S1 |
 | Coverage of lines and branches | 90% | 99.7% lines, 97.3% branches (top with the partitions) | sign-off coverage check of the top; the partition passes in S1 |
 | SLVT share | at most 25% of cells | partition 4.0%, top 0.8% | `make cell-share`, runs P3 and E5 |
 | Hold buffers | under 7% of cell area | partition 2.72%; top 10.81% (17,722 buffers), missed | `make cell-share`, runs P3 and E5 |
@@ -36,7 +36,7 @@ Closed: the function at RTL, both latencies, the partition's routed layout (clea
 Open, and listed with figures in `signoff/pending` and `doc/design_review.rst`:
 
 - The top does not route: each spine net joins the same pin of all eight partitions, which stand in one column, and the router crowds the trunks against the partitions' west edge (DR-34). Its GDS is written from that route for the flow's sake and is not fit for sign-off; its whole sign-off run has not been made.
-- Partition sign-off run S1: 19 scan-enable pins over the slew limit and 268 bare spine inputs (both need an ECO on the routed partition), and two stuck-macro BIST runs on the netlists that the SRAM models missed (fixed in the models, not yet repeated on the netlists).
+- Partition sign-off run S1: 19 scan-enable pins over the slew limit and 268 bare spine inputs (both need an ECO on the routed partition), two stuck-macro BIST runs on the netlists that the SRAM models missed (fixed in the models, not yet repeated on the netlists), and the partition's own mutant draw at 25 of 30 caught (26 needed; its survivors point at tests not written yet).
 - The project's own checks on the routed layouts: the top's hold-buffer share (10.81%), the VSS drop of the top's east column and the egress error outputs unknown after reset miss. Flat timing across the hierarchy is written and seen to fail on its bad input but has not run on the routed layouts, since the top's extraction rests on a route with violations.
 - Lockup latches at the top only between clock roots (DR-33).
 - CI through routing is written (`make test`) and has not been run end to end; the last CI run (C2) covered the flow to placement.
