@@ -48,7 +48,8 @@ signoff:
 	test $$failed -eq 0
 
 # CI: each step logs to build/test/, every step runs, and the target fails
-# if any step failed
+# if any step failed that signoff/pending does not list under the step's
+# name (a key without a colon), or passed although it is listed
 TEST_LOG := $(BUILD)/test
 SIGNOFF_JOBS ?= 8
 TEST_STEPS := tools function-partition function-engine latency partition-flow engine-flow \
@@ -63,13 +64,18 @@ test:
 	@mkdir -p $(TEST_LOG); rm -f $(TEST_LOG)/*.status
 	@for step in $(TEST_STEPS); do \
 	  start=$$(date +%s); \
+	  listed=$$(awk -v key="$$step" '$$1 == key' signoff/pending | wc -l); \
 	  if $(MAKE) --no-print-directory test-$$step > $(TEST_LOG)/$$step.log 2>&1; then result=pass; else result=FAIL; fi; \
+	  if [ $$listed -gt 0 ]; then \
+	    if [ $$result = FAIL ]; then result=listed; else result=FAIL; echo "    passes but signoff/pending lists it: remove the row" >> $(TEST_LOG)/$$step.log; fi; \
+	  fi; \
 	  echo "$$result" > $(TEST_LOG)/$$step.status; \
-	  printf '%-24s %-5s %5ss\n' $$step $$result $$(( $$(date +%s) - start )); \
-	  if [ $$result = FAIL ]; then tail -15 $(TEST_LOG)/$$step.log | sed 's/^/    /'; fi; \
+	  printf '%-24s %-6s %5ss\n' $$step $$result $$(( $$(date +%s) - start )); \
+	  if [ $$result != pass ]; then tail -15 $(TEST_LOG)/$$step.log | sed 's/^/    /'; fi; \
 	done
-	@passed=$$(grep -l pass $(TEST_LOG)/*.status | wc -l); failed=$$(grep -l FAIL $(TEST_LOG)/*.status | wc -l); \
-	  echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+	@passed=$$(grep -lx pass $(TEST_LOG)/*.status | wc -l); listed=$$(grep -lx listed $(TEST_LOG)/*.status | wc -l); \
+	  failed=$$(grep -lx FAIL $(TEST_LOG)/*.status | wc -l); \
+	  echo "$$passed passed, $$listed failed as signoff/pending lists, $$failed failed"; test $$failed -eq 0
 
 test-tools: tools-check
 
