@@ -55,6 +55,8 @@ The project needs the installed sign-off command `signoff` (the project's sign-o
 | `make model` | the two protocol models (outside CI, about six minutes) |
 | `make latency` | ingress and egress latency in simulation |
 
+`make test` prints a line for each step. A step that fails while `signoff/pending` lists it under the step's name (a key without a colon, the project's own checks) reads "listed" and does not fail CI; a listed step that passes fails it, so the list cannot go stale. The sign-off command judges its own rows (keys with a colon) the same way.
+
 `build/` is where every run writes; it may be a link to a cache folder. Every database is rebuilt from the committed files.
 
 ## Layout of the repository
