@@ -30,13 +30,14 @@ Both levels are taken through clock trees, routing, fill, extraction and GDS at 
 | BIST over all 96 macros from the TAP on the final netlist | passes | passes, done after 11,960 core cycles | `make gatesim-bist`, runs P3 and E5 |
 | No control output unknown after reset (four states) | none | egress0_error to egress7_error unknown, missed | `make gatesim-reset-x`, runs P3 and E5 |
 | Partition DRC | clean | sign-off drc passes | run S1 |
+| Gate-level bench on the synthesized and routed partition netlists (sign-off gatesim) | every run passes | passes, with the stuck-macro runs (S1 missed them until the SRAM models matched netlist names) | run S2 |
 
 Closed: the function at RTL, both latencies, the partition's routed layout (clean route, every mode's slack at both corners, LVS, grid, IR in the partition, equivalence, crossings, coverage), the top's clock tree with the partitions aligned to it.
 
 Open, and listed with figures in `signoff/pending` and `doc/design_review.rst`:
 
 - The top does not route: each spine net joins the same pin of all eight partitions, which stand in one column, and the router crowds the trunks against the partitions' west edge (DR-34). Its GDS is written from that route for the flow's sake and is not fit for sign-off; its whole sign-off run has not been made.
-- Partition sign-off run S1: 19 scan-enable pins over the slew limit and 268 bare spine inputs (both need an ECO on the routed partition), two stuck-macro BIST runs on the netlists that the SRAM models missed (fixed in the models, not yet repeated on the netlists), and the partition's own mutant draw at 25 of 30 caught (26 needed; its survivors point at tests not written yet).
+- Partition sign-off run S1: 19 scan-enable pins over the slew limit and 268 bare spine inputs (both need an ECO on the routed partition), and the partition's own mutant draw at 25 of 30 caught (26 needed; its survivors point at tests not written yet).
 - The project's own checks on the routed layouts: the top's hold-buffer share (10.81%), the VSS drop of the top's east column and the egress error outputs unknown after reset miss. Flat timing across the hierarchy is written and seen to fail on its bad input but has not run on the routed layouts, since the top's extraction rests on a route with violations.
 - Lockup latches at the top only between clock roots (DR-33).
 - CI through routing is written (`make test`) and has not been run end to end; the last CI run (C2) covered the flow to placement.
