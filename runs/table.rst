@@ -28,6 +28,7 @@ G13  partition  9c6b093+  global route          -85.7      -1.36     +3.5   334 
 P3   partition  54d1ad4   GDS                   -6.07      -0.127    -27.0  92 (GR)           0       106,069 instances, 60.6%          partition_routing.rst
 E5   top        2c0aa2b+  GDS, route not clean  +4.6       0         -71    526,319 (GR)      3.29 M  609,374 instances, 69%            engine_routing.rst
 S1   partition  54d1ad4   whole sign-off        met        0         met    --                --      OPEN: 3 checks fail               partition_routing.rst
+S2   partition  11205a5   gatesim, structure    --         --        --     --                --      both pass                         signoff_partition_s1.txt
 ===  =========  ========  ====================  =========  ========  =====  ================  ======  ================================  =============================
 
 A commit with a + means the working tree after that commit; the flow that
