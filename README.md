@@ -6,7 +6,7 @@ Taupo-A2A is the all-to-all transpose engine of one eight-rank group of a scale-
 
 ## Status
 
-Both levels are taken through clock trees, routing, fill, extraction and GDS at full size by `make signoff`. The partition is routed clean and has had a whole sign-off run; the top is routed but not clean, so neither level is signed off. Each figure below names its run in `runs/table.rst`: P3 is the routed partition and S1 its whole sign-off run, both on the flow of commit 54d1ad4 (the layout that later commits rebuild is the same to the byte); E5 is the top's routing on commit 2c0aa2b; C2 is the last CI run (commit f5e8d90) for the figures that no later run has measured again.
+Both levels are taken through clock trees, routing, fill, extraction and GDS at full size by `make signoff`. The partition is routed clean and has had a whole sign-off run; the top is routed but not clean, so neither level is signed off. Each figure below names its run in `runs/table.rst`: P3 is the routed partition and S1 its whole sign-off run, both on the flow of commit 54d1ad4 (later commits change no partition step; a rebuild at the same thread count read the same figures); E5 is the top's routing on commit 2c0aa2b; C2 is the last CI run (commit f5e8d90) for the figures that no later run has measured again.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
