@@ -390,11 +390,16 @@ moderate when the plan would fail a target or a check but no data is at risk.
      - The egress error flag, the top bit of the egress output register, had
        no reset, so egress{n}_error was unknown from reset until the first
        beat.
-     - The flag is held low in reset. On the routed netlists the four-state
-       simulation still shows the eight error outputs unknown after reset,
-       and the cause there is not found yet (listed in the pending list).
-     - the four-state reset simulation of the netlist (make gatesim-reset-x),
-       which still fails
+     - The flag is held low in reset. That was not enough: from the first
+       cycle after reset the egress register loads the decoder's error bit
+       on every idle cycle, and that bit was the syndrome of whatever the
+       macros last returned, unknown after reset (the read bank register has
+       no reset) and sometimes a known 1 while egress{n}_valid was low. The
+       decoder now qualifies the bit with its read, so the flag is low
+       whenever no beat is valid.
+     - the four-state reset simulation on the RTL (make gatesim-reset-x-rtl),
+       which failed on the old RTL and passes; on the netlist
+       (make gatesim-reset-x) once the partition is laid out again
    * - DR-33
      - moderate
      - The top's scan stitching puts lockup latches only between clock

@@ -99,10 +99,13 @@ module a2a_ecc_decoder
   end
 
   // Beat register
+  // The egress register loads the error flag on idle cycles too, so it is
+  // qualified here with the read. Unqualified, it carried the syndrome of
+  // whatever the macros last returned, unknown after reset.
   always_ff @(posedge core_clk) begin
     beat_data <= corrected_data;
     beat_header <= {read_id, read_position[5:3], rank, read_position[2:0]};
-    beat_error <= |word_failed;
+    beat_error <= read_valid & (|word_failed);
     beat_corrected <= |word_corrected;
   end
 

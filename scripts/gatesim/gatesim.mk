@@ -65,8 +65,8 @@ expect_failure = if $(call gatesim_run,$(1),$(2),$(3)); then \
   grep -E '$(4)' $(1)/simulation.log | head -3; \
   echo "$(2) failed on the bad input, as it must"
 
-.PHONY: gatesim gatesim-scan-partition gatesim-scan-engine gatesim-reset-x gatesim-bist gatesim-bad-input
-gatesim: gatesim-scan-partition gatesim-scan-engine gatesim-reset-x gatesim-bist gatesim-bad-input
+.PHONY: gatesim gatesim-scan-partition gatesim-scan-engine gatesim-reset-x gatesim-reset-x-rtl gatesim-bist gatesim-bad-input
+gatesim: gatesim-scan-partition gatesim-scan-engine gatesim-reset-x-rtl gatesim-reset-x gatesim-bist gatesim-bad-input
 
 # One run at a time: an engine run takes two cores and 2 GB
 .NOTPARALLEL: gatesim gatesim-bad-input
@@ -82,6 +82,15 @@ gatesim-scan-engine: $(GATESIM_CELLS)
 gatesim-reset-x: $(GATESIM_CELLS)
 	@$(call engine_setup,$(GATESIM_BUILD)/reset_x,$(GATESIM_PARTITION_NETLIST),$(GATESIM_DIR)/engine_reset_tb.sv)
 	@$(call expect_pass,$(GATESIM_BUILD)/reset_x,engine_reset_tb,,RESET X PASS)
+
+# The reset bench on the RTL, in four states like the netlists
+# The packages go first. The cell models are needed for the clock gate wrapper.
+GATESIM_RTL := rtl/a2a_pkg.sv rtl/partition/a2a_ecc_pkg.sv $(wildcard rtl/cells/*.sv rtl/memory/*.sv) \
+  $(filter-out rtl/partition/a2a_ecc_pkg.sv,$(wildcard rtl/partition/*.sv)) $(wildcard rtl/engine/*.sv)
+
+gatesim-reset-x-rtl: $(GATESIM_CELLS)
+	@$(call gatesim_files,$(GATESIM_BUILD)/reset_x_rtl,$(GATESIM_RTL) $(GATESIM_DIR)/engine_reset_tb.sv)
+	@$(call expect_pass,$(GATESIM_BUILD)/reset_x_rtl,engine_reset_tb,,RESET X PASS)
 
 gatesim-bist: $(GATESIM_CELLS)
 	@$(call engine_setup,$(GATESIM_BUILD)/bist,$(GATESIM_PARTITION_NETLIST),$(GATESIM_DIR)/engine_bist_tb.sv)
