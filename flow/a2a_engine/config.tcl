@@ -31,6 +31,10 @@ set scan_chain_count 8
 
 # Placement
 set spine_layers M4-M7
+set spine_trunk_layers M3-M7
+set spine_column_west 10.0
+set spine_column_east 104.0
+set spine_long_stub 50.0
 set place_density 0.6
 set max_fanout 24
 
@@ -43,8 +47,6 @@ set hold_margin 5
 
 # Routing
 set routing_adjustment 0.15
-set trunk_keepout_west 6.0
-set trunk_keepout_east 4.0
 set route_time_limit 1800
 # Fill in every threshold flavour, since a filler must match its neighbours' implant
 set filler_cells {}

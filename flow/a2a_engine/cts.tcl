@@ -43,7 +43,7 @@ if {[info exists ::env(CLOCK_REPAIR_HOOK)]} {
   source $::env(CLOCK_REPAIR_HOOK)
 }
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
+with_delay_cells {repair_timing -hold -hold_margin $hold_margin}
 detailed_placement
 check_placement
 

@@ -10,7 +10,7 @@ ENGINE_SDC_FILES := $(wildcard constraints/a2a_engine/*.sdc constraints/common/*
 ENGINE_RTL := rtl/a2a_pkg.sv $(wildcard rtl/cells/*.sv rtl/engine/*.sv) rtl/partition/a2a_partition.sv
 ENGINE_COMMON := flow/common/platform.tcl $(ENGINE_FLOW)/config.tcl $(ENGINE_FLOW)/open.tcl $(ENGINE_FLOW)/stack.tcl
 
-# The top's runs keep to six threads
+# The top's runs keep to six threads, at which they repeat exactly
 $(ENGINE_BUILD)/%: THREADS := 6
 
 # Partition views, one corner a run
@@ -65,7 +65,7 @@ $(ENGINE_BUILD)/synth.v: $(ENGINE_BUILD)/synth.sum
 ENGINE_STEPS := floorplan:synth:2_floorplan pins:2_floorplan:3_pins partitions:3_pins:4_partitions \
   grid:4_partitions:5_grid scan_swap:5_grid:6_scan_swap scan_place:6_scan_swap:7_scan_stitch \
   place:7_scan_stitch:8_placed
-ENGINE_EXTRA_scan_place := $(ENGINE_FLOW)/scan_stitch.tcl
+ENGINE_EXTRA_scan_place := $(ENGINE_FLOW)/scan_stitch.tcl $(ENGINE_FLOW)/spine_taps.tcl
 ENGINE_EXTRA_place := tools/hooks/spine_layers.tcl
 
 engine_input = $(if $(filter synth,$(1)),$(ENGINE_BUILD)/synth.v,$(ENGINE_BUILD)/$(1).odb)

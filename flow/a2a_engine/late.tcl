@@ -33,6 +33,18 @@ proc set_engine_dont_use {} {
   set_dont_use {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL HB*_ASAP7_75t_SL}
 }
 
+# Hold repair with the delay cells
+# The platform bars the HB cells with every other xp cell. An HB4xp67 gives
+# about twice the delay of a BUFx2 for its area, and the top's hold buffers
+# are held to a share of its cell area, so hold repair may use them.
+set delay_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
+proc with_delay_cells {script} {
+  unset_dont_use $::delay_cells
+  set failed [catch {uplevel 1 $script} message options]
+  set_dont_use $::delay_cells
+  return -options $options $message
+}
+
 proc open_stage {name {tree_built 1}} {
   global build
   read_db $build/$name.odb

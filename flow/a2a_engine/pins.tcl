@@ -9,7 +9,25 @@ for {set link 0} {$link < 8} {incr link} {
   lassign [partition_origin $link] x y
   set band "[format %.3f $y]-[format %.3f [expr {$y + $partition_height}]]"
   set_io_pin_constraint -pin_names [get_ports "ingress${link}_*"] -region left:$band
-  set_io_pin_constraint -pin_names [get_ports "egress${link}_*"] -region right:$band
+}
+
+# Egress pins level with the partition's own, on the same track and layer, so
+# that each link crosses the east column straight through its port buffer
+set partition_master [[ord::get_db] findMaster a2a_partition]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+for {set link 0} {$link < 8} {incr link} {
+  lassign [partition_origin $link] x y
+  foreach port [get_ports "egress${link}_*"] {
+    set name [get_property $port name]
+    regsub "^egress${link}_" $name egress_ pin_name
+    set mpin [lindex [[$partition_master findMTerm $pin_name] getMPins] 0]
+    set shape [lindex [$mpin getGeometry] 0]
+    set pin_y [expr {$y + double([$shape yMin] + [$shape yMax]) / 2 / $dbu}]
+    set pin_height [expr {double([$shape yMax] - [$shape yMin]) / $dbu}]
+    set pin_length [expr {double([$shape xMax] - [$shape xMin]) / $dbu}]
+    place_pin -pin_name $name -layer [[$shape getTechLayer] getName] \
+      -location [list $die_width $pin_y] -pin_size [list $pin_length $pin_height] -force_to_die_boundary
+  }
 }
 
 # Core clock and reset at mid-height, in the channel between partitions 3 and 4

@@ -12,14 +12,22 @@ set_dont_use {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL HB*_ASAP7_75t_SL}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_max_fanout $max_fanout [current_design]
 
-# The spine runs vertically on M5 and M7 (broadcast in the strip, parser to hub over
-# the partitions) and turns into the partitions' pins on M4 and M6, so its repeaters
-# are spaced for those layers and not for M2 and M3.
+# The spine's stubs reach the partitions' pins on M4 and M6, and its trunks run up
+# their columns on M3, M5 and M7, so its repeaters are spaced for those layers and
+# not for M2.
 set spine_nets [get_nets -of_objects [get_pins -of_objects [get_cells u_partition*] -filter "name =~ spine_*"]]
 if {[info exists ::env(SPINE_LAYERS_HOOK)]} {
   source $::env(SPINE_LAYERS_HOOK)
 }
-puts "spine: [llength $spine_nets] partition pins on M4 to M7"
+puts "spine: [llength $spine_nets] partition pins on $spine_layers"
+
+# The trunks in their columns, from the driver to the partitions' tap buffers
+set spine_nets [get_nets -of_objects [get_pins spine_tap_*/A]]
+set spine_layers $spine_trunk_layers
+if {[info exists ::env(SPINE_LAYERS_HOOK)]} {
+  source $::env(SPINE_LAYERS_HOOK)
+}
+puts "spine: [llength $spine_nets] trunks on $spine_layers"
 
 set block [ord::get_db_block]
 proc count_repeaters {block} {

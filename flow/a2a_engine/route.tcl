@@ -22,7 +22,7 @@ if {![string is integer -strict $violations]} {
 }
 puts "router violations left: $violations"
 if {$violations < $repair_violation_limit && [info exists ::env(ROUTE_REPAIR_HOOK)]} {
-  source $::env(ROUTE_REPAIR_HOOK)
+  with_delay_cells {source $::env(ROUTE_REPAIR_HOOK)}
 }
 
 write_db $build/11_route.odb
