@@ -4,6 +4,9 @@ include tools/tools.mk
 include flow/common/content.mk
 
 PARTITION_BUILD := build/a2a_partition
+
+# The partition's runs keep to eight threads, at which they repeat exactly
+$(PARTITION_BUILD)/%: THREADS := 8
 PARTITION_FLOW := flow/a2a_partition
 PARTITION_MACROS := fakeram_256x128 fakeram7_256x32
 PARTITION_SDC := constraints/a2a_partition/func.sdc
