@@ -58,7 +58,7 @@ TEST_LANES ?= 4
 TEST_LANE_FUNCTION := tools function-partition function-engine latency
 TEST_LANE_ENGINE := partition-flow engine-flow layout-engine early-engine
 TEST_LANE_PARTITION := early-partition layout-partition floorplan-partition equivalence-partition
-TEST_LANE_CHECKS := floorplan-engine floorplan-bad-input equivalence-engine gatesim-scan-partition \
+TEST_LANE_CHECKS := floorplan-engine floorplan-bad-input equivalence-engine gatesim-reset-x-rtl gatesim-scan-partition \
   gatesim-scan-engine gatesim-reset-x gatesim-bist gatesim-bad-input flat-timing-slow \
   flat-timing-fast flat-timing-bad-input cell-share cell-share-bad-input clock-tree-partition \
   clock-tree-engine clock-tree-bad-input ir-summary ir-bad-input
@@ -136,7 +136,7 @@ test-equivalence-partition: equivalence-partition
 test-equivalence-engine: equivalence-engine
 
 # The project's own checks on the routed layouts
-OWN_CHECKS := gatesim-scan-partition gatesim-scan-engine gatesim-reset-x gatesim-bist gatesim-bad-input \
+OWN_CHECKS := gatesim-reset-x-rtl gatesim-scan-partition gatesim-scan-engine gatesim-reset-x gatesim-bist gatesim-bad-input \
   flat-timing-slow flat-timing-fast flat-timing-bad-input cell-share cell-share-bad-input \
   clock-tree-partition clock-tree-engine clock-tree-bad-input ir-summary ir-bad-input
 $(addprefix test-,$(OWN_CHECKS)): test-%: %

@@ -459,12 +459,19 @@ partition always lands in entry 0), and a slot never marked complete (it
 matters only when a 7-bit ID repeats 128 collectives late, a partner fault
 that the sequence check cannot see).
 
-The partition's own draw, in its whole sign-off run S1, caught 25 of 30 (26
-are needed). Its survivors show what the bench does not look at: a stuck macro
-is planted in one position only (bank 2's high word), so a BIST compare
-reduction of another bank's low word can stick unseen; an idle macro's enable
-is never checked, so a check macro enabled all the time passes; a march with
-one address bit of one bank's BIST copy inverted still passes on fault-free
-memories; and bank priority and one bit of the drain's staged bank change only
-the order of accesses that the scoreboard does not compare. Tests for these
-are not written yet.
+The partition's own draw caught 25 of 30 in its whole sign-off run S1 (26
+are needed). Its survivors showed what the bench did not look at, and the
+bench now has a test for each: a check of the bank that each column lands in
+after reset and round-robin (bank priority), the same with the drain held on
+its last reads while the next column is staged (the staged bank), a March C-
+check at the macro pins during BIST (order, one operation a cycle, solid
+backgrounds, no access to macros of partitions not started), stuck cells
+planted in every macro position in four extra BIST runs (the compare
+reduction of every word), and a count of macro accesses in the single
+collective run (one write and one read per bank word, none while idle). The
+last rests on the power figures per active macro rather than on a sentence
+of the specification. The partition draw now catches 30 of 30 and its
+control draw 18 of 20 (run of the mutant check on commit 5a464c2 with these
+tests). The tests reach the macros through a small hook package in each
+behavioural macro model, since the bench names no instance inside the
+design.

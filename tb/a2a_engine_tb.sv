@@ -26,6 +26,10 @@ module a2a_engine_tb;
   localparam int TABLE_SLOTS = MACROS_PER_PARTITION / 3 * COLUMNS_PER_BANK;
   localparam int FULL_TABLE_COLLECTIVES = TABLE_SLOTS + 4;
   localparam int FULL_TABLE_ROUNDS = 2;
+  localparam int BANKS = MACROS_PER_PARTITION / 3;
+  localparam int HOLD_FIRST_STOP = 53;
+  localparam int HOLD_LAST_STOP = 58;
+  localparam int HOLD_SETTLE = 40;
 
   // Logic enters reset at the third edge that samples its pin low, so its outputs lag the pin by this many cycles
   localparam int CORE_RESET_SETTLE = 4;
@@ -36,6 +40,7 @@ module a2a_engine_tb;
   localparam int READY_RANDOM = 1;
   localparam int READY_BURSTS = 2;
   localparam int READY_LOW = 3;
+  localparam int READY_UNTIL = 4;
 
   typedef enum int {
     TAP_RESET, TAP_IDLE,
@@ -257,6 +262,7 @@ module a2a_engine_tb;
   // Egress sink state
   int ready_mode [NUM_RANKS];
   int ready_percent [NUM_RANKS];
+  int unsigned ready_limit [NUM_RANKS];
   int burst_left [NUM_RANKS];
   bit burst_ready [NUM_RANKS];
   bit held_valid [NUM_RANKS];
@@ -316,6 +322,7 @@ module a2a_engine_tb;
       last_beat_to[link] = 0;
       ready_mode[link] = READY_HIGH;
       ready_percent[link] = 50;
+      ready_limit[link] = 0;
       burst_left[link] = 0;
       burst_ready[link] = 1'b1;
       held_valid[link] = 1'b0;
@@ -468,6 +475,7 @@ module a2a_engine_tb;
       READY_HIGH: return 1'b1;
       READY_LOW: return 1'b0;
       READY_RANDOM: return random_below(100) < ready_percent[link];
+      READY_UNTIL: return received[link] < ready_limit[link];
       default: begin
         if (burst_left[link] == 0) begin
           burst_ready[link] = random_below(100) < ready_percent[link];
@@ -1444,11 +1452,15 @@ module a2a_engine_tb;
     longint far_latency = -1;
     int last_source;
     string latencies = "";
+    longint unsigned data_accesses;
+    longint unsigned check_accesses;
     power_up(1'b1);
     set_sinks(READY_HIGH, 100);
     id = id_t'(random32());
     for (int trial = 0; trial < 6; trial++) begin
       for (int link = 0; link < NUM_RANKS; link++) first_valid_cycle[link] = -1;
+      data_accesses = fakeram_256x128_hooks::accesses;
+      check_accesses = fakeram7_256x32_hooks::accesses;
       for (int source = 0; source < NUM_RANKS; source++) begin
         // From trial 2 on, one source comes last into every partition
         queue_collective(source, id, trial == 1 ? ORDER_SHUFFLED : ORDER_ROTATING, -1,
@@ -1471,11 +1483,26 @@ module a2a_engine_tb;
       end
       id = id + 1'b1;
       wait_core_cycles(20);
+      check_macro_accesses(data_accesses, check_accesses, 2 * NUM_RANKS * COLUMN_BEATS, $sformatf("single collective %0d", trial));
     end
     $display("last ingress beat to first egress beat, partitions 0 to 7:%s", latencies);
     $display("last ingress beat to first egress beat: %0d cycles on the near path, %0d on the far path", near_latency, far_latency);
     $display("FIGURE ingress_egress_latency_cycles %0d", far_latency);
     check_drop_counters("single");
+  endtask
+
+  // Each beat is written once and read once, as one word of one bank, and idle macros stay disabled, so
+  // the macros of an idle engine draw no access power
+  task automatic check_macro_accesses(input longint unsigned data_before, input longint unsigned check_before,
+                                      input int bank_words, input string what);
+    longint unsigned data_accesses;
+    longint unsigned check_accesses;
+    data_accesses = fakeram_256x128_hooks::accesses - data_before;
+    check_accesses = fakeram7_256x32_hooks::accesses - check_before;
+    if (data_accesses != 2 * bank_words || check_accesses != bank_words) begin
+      fail($sformatf("%s: %0d data macro and %0d check macro accesses for %0d bank words, expected %0d and %0d", what,
+                     data_accesses, check_accesses, bank_words, 2 * bank_words, bank_words));
+    end
   endtask
 
   // Register map, write-clear races, accesses around core reset
@@ -1661,6 +1688,7 @@ module a2a_engine_tb;
     if (stuck_count > 1) begin
       starts = '0;
       load_instruction(IR_IJTAG);
+      march_window_open();
       ijtag_scan('1, starts, 1'b1, capture);
     end else begin
       // IDCODE is selected from Test-Logic-Reset; BYPASS for its own code and unused ones
@@ -1686,15 +1714,18 @@ module a2a_engine_tb;
       end
 
       // One partition alone
+      march_window_open();
       ijtag_scan('1, starts, 1'b0, capture);
       for (int partition = 0; partition < NUM_RANKS; partition++) begin
         if (capture.done[partition] !== 1'b0 || capture.start[partition] !== 1'b0) fail($sformatf("partition %0d register before BIST", partition));
       end
       wait_bist_done(NUM_RANKS'(1) << target, 60000, "one partition");
+      march_window_close(1, "one partition");
       check_bist_results(NUM_RANKS'(1) << target, "one partition");
       reg_expect(ADDRESS_STATUS, 32'h1, "STATUS after one partition's BIST");
 
       // All partitions from start_all, with STATUS showing the run
+      march_window_open();
       ijtag_scan('1, starts, 1'b1, capture);
       for (int partition = 0; partition < NUM_RANKS; partition++) begin
         if (capture.start[partition] !== (partition == target)) fail($sformatf("partition %0d start bit reads back %b", partition, capture.start[partition]));
@@ -1703,6 +1734,7 @@ module a2a_engine_tb;
       if (capture.fail[target] !== expected_fail(target)) fail($sformatf("partition %0d fail bits %b", target, capture.fail[target]));
     end
     wait_bist_status(1'b1, 80000, "all partitions");
+    march_window_close(NUM_RANKS, "all partitions");
     check_bist_results('1, "all partitions");
     reg_expect(ADDRESS_STATUS, pass ? 32'hd : 32'h5, "STATUS after BIST");
     ijtag_scan('0, starts, 1'b0, capture);
@@ -1718,6 +1750,7 @@ module a2a_engine_tb;
     // Traffic after BIST, corrected where a macro has a stuck bit
     // With more than one failing macro two bad bits can meet in one code word, so traffic is left out
     if (stuck_count > 1) return;
+    if (stuck_count == 1) test_bank_order();
     set_sinks(READY_BURSTS, 80);
     queue_traffic(8, traffic_id(), ORDER_ROTATING);
     wait_drained(20000, "traffic after BIST");
@@ -1738,6 +1771,200 @@ module a2a_engine_tb;
     wait_drained(20000, "traffic after the second BIST");
     check_drop_counters("after the second BIST");
     check_ecc_after_traffic("after the second BIST");
+    test_planted_faults();
+  endtask
+
+  // March C- at the macro pins: while the window is open in an idle engine, each macro of a partition that
+  // runs BIST must see exactly the 2,560 operations of March C- in order, one a cycle, and every other
+  // macro must see no access at all
+  task automatic march_window_open();
+    fakeram_256x128_hooks::march_complete = 0;
+    fakeram_256x128_hooks::march_untouched = 0;
+    fakeram_256x128_hooks::march_broken = 0;
+    fakeram_256x128_hooks::march_error = "";
+    fakeram7_256x32_hooks::march_complete = 0;
+    fakeram7_256x32_hooks::march_untouched = 0;
+    fakeram7_256x32_hooks::march_broken = 0;
+    fakeram7_256x32_hooks::march_error = "";
+    @(negedge core_clk);
+    fakeram_256x128_hooks::march_window = 1'b1;
+    fakeram7_256x32_hooks::march_window = 1'b1;
+  endtask
+
+  task automatic march_window_close(input int partitions, input string what);
+    int data_macros;
+    int check_macros;
+    @(negedge core_clk);
+    fakeram_256x128_hooks::march_window = 1'b0;
+    fakeram7_256x32_hooks::march_window = 1'b0;
+    wait_core_cycles(2);
+    data_macros = MACROS_PER_PARTITION / 3 * 2;
+    check_macros = MACROS_PER_PARTITION / 3;
+    if (fakeram_256x128_hooks::march_complete != partitions * data_macros
+        || fakeram_256x128_hooks::march_untouched != (NUM_RANKS - partitions) * data_macros
+        || fakeram7_256x32_hooks::march_complete != partitions * check_macros
+        || fakeram7_256x32_hooks::march_untouched != (NUM_RANKS - partitions) * check_macros) begin
+      fail($sformatf("%s: March C- complete on %0d data and %0d check macros, none on %0d and %0d, broken on %0d and %0d; expected %0d runs",
+                     what, fakeram_256x128_hooks::march_complete, fakeram7_256x32_hooks::march_complete,
+                     fakeram_256x128_hooks::march_untouched, fakeram7_256x32_hooks::march_untouched,
+                     fakeram_256x128_hooks::march_broken, fakeram7_256x32_hooks::march_broken, partitions * MACROS_PER_PARTITION));
+      if (fakeram_256x128_hooks::march_error != "") fail({what, ": ", fakeram_256x128_hooks::march_error});
+      if (fakeram7_256x32_hooks::march_error != "") fail({what, ": ", fakeram7_256x32_hooks::march_error});
+    end
+  endtask
+
+  // Instance names of a macro, in both forms that the banks can take
+  function automatic string macro_name(int partition, int macro, bit bank_instances);
+    string kinds [3] = '{"u_data_low", "u_data_high", "u_check"};
+    if (bank_instances) return $sformatf("u_partition%0d.u_bank%0d.%s.u_macro", partition, macro / 3, kinds[macro % 3]);
+    return $sformatf("u_partition%0d.gen_bank[%0d].u_bank.%s.u_macro", partition, macro / 3, kinds[macro % 3]);
+  endfunction
+
+  function automatic void plant_stuck_bit(int partition, int macro, int bit_index, bit value);
+    string name;
+    for (int form = 0; form < 2; form++) begin
+      name = macro_name(partition, macro, form);
+      if (macro % 3 == 2) begin
+        if (value) fakeram7_256x32_hooks::stuck_ones[name] = 32'h1 << bit_index;
+        else fakeram7_256x32_hooks::stuck_zeros[name] = 32'h1 << bit_index;
+      end else begin
+        if (value) fakeram_256x128_hooks::stuck_ones[name] = 128'h1 << bit_index;
+        else fakeram_256x128_hooks::stuck_zeros[name] = 128'h1 << bit_index;
+      end
+    end
+    fakeram_256x128_hooks::stuck_version++;
+    fakeram7_256x32_hooks::stuck_version++;
+  endfunction
+
+  function automatic void clear_planted_faults();
+    fakeram_256x128_hooks::stuck_ones.delete();
+    fakeram_256x128_hooks::stuck_zeros.delete();
+    fakeram7_256x32_hooks::stuck_ones.delete();
+    fakeram7_256x32_hooks::stuck_zeros.delete();
+    fakeram_256x128_hooks::stuck_version++;
+    fakeram7_256x32_hooks::stuck_version++;
+  endfunction
+
+  // Cells stuck at 0 and at 1, planted in half of the macros at a time, one in each at a bit that moves
+  // through the word from partition to partition. Over the four runs each 16-bit slice of every macro
+  // position (eight in a data macro, two in a check macro) holds a cell stuck at 0 once and one stuck at 1
+  // once, and every fail bit is seen both set and clear.
+  task automatic test_planted_faults();
+    ijtag_capture_t capture;
+    logic [MACROS_PER_PARTITION-1:0] expected [NUM_RANKS];
+    int slices;
+    int bit_index;
+    string what;
+    for (int value = 0; value < 2; value++) begin
+      for (int half = 0; half < 2; half++) begin
+        what = $sformatf("cells stuck at %0d in half %0d of the macros", value, half);
+        clear_planted_faults();
+        for (int partition = 0; partition < NUM_RANKS; partition++) begin
+          expected[partition] = '0;
+          for (int macro = 0; macro < MACROS_PER_PARTITION; macro++) begin
+            if ((partition + macro) % 2 == half) begin
+              slices = (macro % 3 == 2) ? 2 : 8;
+              bit_index = 16 * ((partition + macro) % slices) + (3 * partition + 5 * macro) % 16;
+              plant_stuck_bit(partition, macro, bit_index, value[0]);
+              expected[partition][macro] = 1'b1;
+            end
+          end
+        end
+        ijtag_scan('0, '0, 1'b0, capture);
+        march_window_open();
+        ijtag_scan('0, '0, 1'b1, capture);
+        wait_bist_status(1'b1, 80000, what);
+        march_window_close(NUM_RANKS, what);
+        for (int partition = 0; partition < NUM_RANKS; partition++) begin
+          reg_expect(ADDRESS_BIST_RESULT + 12'(4 * partition), (32'h1 << BIST_RESULT_DONE) | 32'(expected[partition]),
+                     $sformatf("%s, BIST_RESULT %0d", what, partition));
+        end
+        reg_expect(ADDRESS_STATUS, 32'h5, {what, ", STATUS"});
+      end
+    end
+    clear_planted_faults();
+  endtask
+
+  // Bank order, seen through a stuck data macro: every beat read from its bank is corrected, so the
+  // partition's ECC_CORRECTED counts the columns that the allocator put in that bank
+  task automatic test_bank_order();
+    int macro;
+    int bank;
+    int next_bank;
+    int unsigned stopped_at;
+    logic [31:0] corrected_before;
+    string what;
+    macro = -1;
+    for (int index = 0; index < MACROS_PER_PARTITION; index++) begin
+      if (stuck_macros[stuck_partition][index]) macro = index;
+    end
+    // A stuck check bit meets a stored 1 in some words, so its count is not whole columns
+    if (macro % 3 == 2) return;
+    bank = macro / 3;
+    set_sinks(READY_HIGH, 100);
+    set_senders(100, 1);
+
+    // One collective at a time takes the next bank in every partition, bank 0 first after reset
+    next_bank = 0;
+    for (int index = 0; index < 2 * BANKS; index++) begin
+      single_in_bank_order(bank, next_bank, $sformatf("bank order, collective %0d alone", index));
+    end
+
+    // A drain held just before its last reads, with the next column staged behind it, reserves the banks of
+    // those two columns and no other, so a column opened during the hold still takes the next bank in order,
+    // here the stuck one. The drain makes seven reads beyond the last beat taken (five egress credits and the
+    // two-entry skid), so a link that stops after 55 or 56 beats holds it at position 62 or 63 with the next
+    // column staged. The stops around those two cover a pipeline a cycle longer or shorter.
+    while (next_bank != (bank + BANKS - 2) % BANKS) single_in_bank_order(bank, next_bank, "bank order, alignment");
+    for (int stop = HOLD_FIRST_STOP; stop <= HOLD_LAST_STOP; stop++) begin
+      what = $sformatf("bank order, drain held after %0d beats", stop);
+      reg_read(ADDRESS_ECC_CORRECTED + 12'(4 * stuck_partition), corrected_before);
+      stopped_at = received[stuck_partition] + stop;
+      ready_limit[stuck_partition] = stopped_at;
+      ready_mode[stuck_partition] = READY_UNTIL;
+      queue_traffic(2, traffic_id(), ORDER_ROTATING);
+      wait_sent(2000, what);
+      wait_core_cycles(HOLD_SETTLE);
+      queue_traffic(1, traffic_id(), ORDER_ROTATING);
+      wait_sent(2000, what);
+      wait_core_cycles(HOLD_SETTLE);
+      if (received[stuck_partition] != stopped_at) fail($sformatf("%s: egress%0d gave %0d beats", what, stuck_partition, received[stuck_partition] - stopped_at + stop));
+      ready_mode[stuck_partition] = READY_HIGH;
+      wait_drained(5000, what);
+      check_corrected_columns(corrected_before, 1, what);
+      next_bank = (bank + 1) % BANKS;
+      single_in_bank_order(bank, next_bank, {what, ", next collective alone"});
+    end
+  endtask
+
+  task automatic single_in_bank_order(input int stuck_bank, inout int next_bank, input string what);
+    logic [31:0] corrected_before;
+    reg_read(ADDRESS_ECC_CORRECTED + 12'(4 * stuck_partition), corrected_before);
+    queue_traffic(1, traffic_id(), ORDER_ROTATING);
+    wait_drained(5000, what);
+    check_corrected_columns(corrected_before, next_bank == stuck_bank, $sformatf("%s, bank %0d", what, next_bank));
+    next_bank = (next_bank + 1) % BANKS;
+  endtask
+
+  task automatic check_corrected_columns(input logic [31:0] corrected_before, input int columns, input string what);
+    logic [31:0] value;
+    reg_read(ADDRESS_ECC_CORRECTED + 12'(4 * stuck_partition), value);
+    if (value - corrected_before != 32'(columns * COLUMN_BEATS)) begin
+      fail($sformatf("%s: ECC_CORRECTED %0d went from %0d to %0d, expected %0d columns in the bank of the stuck macro", what,
+                     stuck_partition, corrected_before, value, columns));
+    end
+  endtask
+
+  // Every queued beat sent
+  task automatic wait_sent(input int timeout, input string what);
+    longint start = cycle;
+    while (!queues_empty()) begin
+      @(negedge core_clk);
+      if (cycle - start > timeout) begin
+        fail($sformatf("%s: beats still queued after %0d cycles", what, timeout));
+        finish_run();
+      end
+    end
   endtask
 
   // Poll STATUS until a new BIST run has started and ended everywhere
