@@ -63,3 +63,28 @@ pins, rather than left to the global router, or partition pins spread so
 that one net's eight pins are not on one vertical line. Until then the top is
 not signed off, and its own checks (flat timing, cell share, summed IR,
 netlist simulations) have not been run on it.
+
+
+Run E6: planned spine trunks
+----------------------------
+
+Run E6 (commit bcd9381, on the routed partition of run P3) gives every spine
+input of every partition a buffer of its own, fixed in the strip at its bit's
+column and its pin's height, so that each trunk runs up its column, and puts
+the egress pins level with the partition's own. Global routing then leaves 4
+tracks of overflow (526,319 in E5), and the worst gcell is at 108%.
+
+Detailed routing leaves 799 violations (280 shorts on M5, 272 on M6, 161
+end-of-line keep-outs on M4), nearly all at the partitions' south pins, where
+the clock net and its neighbours meet the partition's obstruction. The route
+step counted the lines of the marker report (2,398) instead of the markers,
+so the repair on extracted wires was skipped; that count is wrong and is to be
+fixed with the next route. The final report on this route misses setup by
+126 ps at egress5_data[192] and hold by 74 ps (SS) and 53 ps (FF) at spine
+pins. Clock check: core_clk skew 36.0 ps SS and 24.6 ps FF, partitions aligned
+within -20.7 to +6.5 ps (pass). Hold buffers are 12.33% of the top's cell area
+(30,458, with the HB delay cells now allowed), so the tap buffers did not
+lower the hold cost: it comes from the parsers' ingress inputs (minimum input
+delay 0) and scan hops between flops with tens of picoseconds of derated skew.
+685,599 instances, 70% utilization. The placement picture of this run is
+runs/pictures/a2a_engine_placed.png.

@@ -18,17 +18,17 @@ Both levels are taken through clock trees, routing, fill, extraction and GDS at 
 | Partition routing | clean | 0 router violations, 0 wiring faults; sign-off routing, placement, macros, grid, LVS pass | runs P3, S1 |
 | Partition static IR drop (sign-off) | at most 1% in the partition | passes | run S1 |
 | Partition clock tree | balanced, SRAMs early | skew 35.7 ps SS / 26.4 ps FF; SRAM clock 50 to 64 ps ahead at SS | `make clock-tree-partition`, run P3 |
-| Top, every mode at SS and FF | met | not signed off: its route ends with 3.29 million violations | run E5 |
+| Top, every mode at SS and FF | met | not signed off: with planned spine trunks global routing fits (4 tracks over) but detailed routing leaves 799 violations at the partitions' south pins | run E6 |
 | Top clock tree, partitions aligned (DR-11) | within 30 ps | -14.7 to +11.4 ps; top skew 30.5 ps SS | `make clock-tree-engine` on the tree of run E5 |
 | Scan chains, shift through every chain on the netlists | pass | all 56 chains pass on the routed netlists (6 per partition, 8 at the top, 1,947 to 2,302 flops) | `make gatesim-scan-engine`, runs P3 and E5 |
 | Routed partition netlist equal to the RTL | proved | proved by the equivalence checker in 18 s; sign-off equiv and rtl pass | run P3, S1 |
-| Mutants caught (sign-off) | 26 of 30, 14 of 20 in control | top's draw 27 of 30 and 19 of 20 (run C2); partition's draw 25 of 30, missed, control passes (run S1) | runs C2, S1 |
+| Mutants caught (sign-off) | 26 of 30, 14 of 20 in control | top's draw 27 of 30 and 19 of 20 (run C2); partition's draw 30 of 30 and 18 of 20 with the new bench tests (commit 485d5b8) | runs C2, S1 |
 | Coverage of lines and branches | 90% | 99.7% lines, 97.3% branches (top with the partitions) | sign-off coverage check of the top; the partition passes in S1 |
 | SLVT share | at most 25% of cells | partition 4.0%, top 0.8% | `make cell-share`, runs P3 and E5 |
-| Hold buffers | under 7% of cell area | partition 2.72%; top 10.81% (17,722 buffers), missed | `make cell-share`, runs P3 and E5 |
+| Hold buffers | under 7% of cell area | partition 2.72%; top 12.33% (30,458 buffers), missed | `make cell-share`, runs P3 and E6 |
 | Static IR drop at 1.25 times load, summed over the levels | at most 3% per rail | through the partitions 1.38% VDD, 2.22% VSS; the top's east column 18.7% on VSS, missed | `make ir-summary`, runs P3 and E5 |
 | BIST over all 96 macros from the TAP on the final netlist | passes | passes, done after 11,960 core cycles | `make gatesim-bist`, runs P3 and E5 |
-| No control output unknown after reset (four states) | none | egress0_error to egress7_error unknown, missed | `make gatesim-reset-x`, runs P3 and E5 |
+| No control output unknown after reset (four states) | none | on the RTL passes after the decoder fix (DR-32); the netlist run on the rebuilt partition is not recorded yet | `make gatesim-reset-x-rtl`, commit 5a464c2 |
 | Partition DRC | clean | sign-off drc passes | run S1 |
 | Gate-level bench on the synthesized and routed partition netlists (sign-off gatesim) | every run passes | passes, with the stuck-macro runs (S1 missed them until the SRAM models matched netlist names) | run S2 |
 
@@ -36,7 +36,7 @@ Closed: the function at RTL, both latencies, the partition's routed layout (clea
 
 Open, and listed with figures in `signoff/pending` and `doc/design_review.rst`:
 
-- The top does not route: each spine net joins the same pin of all eight partitions, which stand in one column, and the router crowds the trunks against the partitions' west edge (DR-34). Its GDS is written from that route for the flow's sake and is not fit for sign-off; its whole sign-off run has not been made.
+- The top's spine now has planned trunks and global routing fits (run E6), but detailed routing leaves 799 violations at the partitions' south pins and the route step's violation count is wrong (it counts report lines), so repair on extracted wires was skipped. Its whole sign-off run has not been made.
 - Partition sign-off run S1: 19 scan-enable pins over the slew limit and 268 bare spine inputs (both need an ECO on the routed partition), and the partition's own mutant draw at 25 of 30 caught (26 needed; its survivors point at tests not written yet).
 - The project's own checks on the routed layouts: the top's hold-buffer share (10.81%), the VSS drop of the top's east column and the egress error outputs unknown after reset miss. Flat timing across the hierarchy is written and seen to fail on its bad input but has not run on the routed layouts, since the top's extraction rests on a route with violations.
 - Lockup latches at the top only between clock roots (DR-33).
