@@ -308,7 +308,10 @@ check pin_sides {
 check macros {
   set problems {}
   if {$level eq "a2a_partition"} {
-    # One row along the north edge, west to east in MY and R0 pairs facing a pin channel
+    # One row along the north edge, west to east in pairs facing a pin
+    # channel, every macro upside down (R180 on the left of a pair, MX on
+    # the right), so that its clock, enable and address pins face the logic
+    # band (specification, Floorplan)
     if {[llength $macros] != 12} {
       lappend problems "[llength $macros] macros, wanted 12"
     }
@@ -322,7 +325,7 @@ check macros {
       }
       lappend orientations [$macro getOrient]
     }
-    set wanted [lrepeat [expr {[llength $macros] / 2}] MY R0]
+    set wanted [lrepeat [expr {[llength $macros] / 2}] R180 MX]
     if {[join $orientations] ne [join $wanted]} {
       lappend problems "orientations west to east are [join $orientations], wanted [join $wanted]"
     }

@@ -5,6 +5,8 @@ set design a2a_engine
 # Floorplan
 set channel 10.0
 set east_column 4.0
+# The east column's own VSS straps, from the column's west edge
+set east_ground_offset 2.95
 set strip_width 108.864
 set core_margin_x 0.432
 set core_margin_y 0.54

@@ -36,14 +36,18 @@ detailed_placement
 # Port budgets now count from the tree's mean arrival.
 reread_constraints
 estimate_parasitics -placement
-repair_design
-repair_timing -setup
+with_scan_enable {
+  repair_design
+  repair_timing -setup
+}
 detailed_placement
 if {[info exists ::env(CLOCK_REPAIR_HOOK)]} {
   source $::env(CLOCK_REPAIR_HOOK)
 }
 estimate_parasitics -placement
-with_delay_cells {repair_timing -hold -hold_margin $hold_margin}
+with_scan_enable {
+  with_egress_hold_deferred {with_delay_cells {repair_timing -hold -hold_margin $hold_margin}}
+}
 detailed_placement
 check_placement
 

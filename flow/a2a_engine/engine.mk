@@ -138,7 +138,9 @@ engine-place: $(ENGINE_BUILD)/placed.def
 	@cat $(ENGINE_BUILD)/reports/placed_summary.rpt
 engine-congestion: $(ENGINE_BUILD)/reports/congestion.rpt
 engine-picture: $(ENGINE_BUILD)/placed.png
-engine-final: $(ENGINE_BUILD)/final.gds
+# Sign-off times the top at the typical corner too, so its partition view is
+# part of the final layout's files.
+engine-final: $(ENGINE_BUILD)/final.gds $(ENGINE_VIEWS)/a2a_partition_typical.lib
 	@cat $(ENGINE_BUILD)/final_summary.rpt
 engine-clean:
 	rm -rf $(ENGINE_BUILD)/*

@@ -13,6 +13,13 @@ extract_parasitics -ext_model_file $rcx_rules -allow_connection_faults
 foreach corner {slow typical fast} {
   write_spef $build/final_$corner.spef
 }
+# The reports read the written parasitics back, one file a corner: timed on
+# the extraction in memory, trial run T1's report missed setup by 103 ps and hold
+# by 60 ps at the partitions' pins, where the route step's last round and a
+# session on the written files both read -0.2 ps and +5.4 ps.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/final_$corner.spef
+}
 
 timing_report $build/reports/final_timing.rpt
 set summary [open $build/final_summary.rpt w]

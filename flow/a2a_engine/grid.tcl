@@ -24,6 +24,14 @@ set core_box [[ord::get_db_block] getCoreArea]
 set core_width [expr {double([$core_box xMax] - [$core_box xMin]) / [[ord::get_db_block] getDefUnits]}]
 add_pdn_stripe -grid top -layer M7 -width $strap_m7_width -spacing 1.0 -pitch $strap_m7_pitch -number_of_straps 1 \
   -offset [expr {$core_width - $east_column + 0.5}]
+# The ground strap of that pair would overlap the regular power strap at
+# x = 391.232 um and was left out, so the column's rails reached VSS only
+# through the channels between partitions (146.6 mV, 20.9%, in run E7). A
+# VSS strap on M5 and one on M7 stand together near the column's east end.
+foreach {layer width} [list M5 $strap_m5_width M7 $strap_m7_width] {
+  add_pdn_stripe -grid top -layer $layer -width $width -nets VSS -number_of_straps 1 \
+    -pitch $strap_m7_pitch -offset [expr {$core_width - $east_column + $east_ground_offset}]
+}
 # One M9 strap of each rail runs under every column of bumps
 add_pdn_stripe -grid top -layer M9 -width $strap_m9_width -spacing [expr {$bump_pitch / 2 - $strap_m9_width}] \
   -pitch $bump_pitch -offset [expr {$bump_pitch / 2 - $strap_m9_width / 2}]

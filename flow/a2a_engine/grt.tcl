@@ -19,9 +19,11 @@ close $congestion
 puts "congested gcell edges after global route: $overflow"
 if {$overflow < $repair_overflow_limit} {
   global_route -start_incremental
-  repair_design
-  repair_timing -setup
-  with_delay_cells {repair_timing -hold -hold_margin $hold_margin}
+  with_scan_enable {
+    repair_design
+    repair_timing -setup
+    with_egress_hold_deferred {with_delay_cells {repair_timing -hold -hold_margin $hold_margin}}
+  }
   detailed_placement
   global_route -end_incremental
 } else {

@@ -45,6 +45,48 @@ proc with_delay_cells {script} {
   return -options $options $message
 }
 
+# Egress outputs' hold
+# An egress output's hold counts from the partition's early clock pin to the
+# top's mean register arrival, and both move until the top is routed. Repaired
+# at the clock tree and global route, the outputs took three delay cells (166
+# ps at SS) where the routed top needed far less, and flat timing then missed
+# setup at them by 21.8 ps (run E7). Their hold is left to the repair on
+# extracted wires after detailed routing. This is no constraint: sign-off
+# and the route step time these holds.
+proc with_egress_hold_deferred {script} {
+  set outputs [get_ports {egress?_valid egress?_data* egress?_header* egress?_error}]
+  set_false_path -hold -to $outputs
+  set failed [catch {uplevel 1 $script} message options]
+  unset_path_exceptions -hold -to $outputs
+  return -options $options $message
+}
+
+# Scan enable
+# The functional constraints hold scan_en at 0, so the repairs never saw its
+# net: in shift mode sign-off timed it 1.28 ns late into partition 7's
+# scan_en pin, over the top's unbuffered wire up the stack (run E7). Around
+# each repair scan_en is let free, with its setup on the seven core periods
+# (4,998 ps) that fit in the shift period of 5,000 ps, at which shift mode
+# times it, and its hold at the launch edge, as in shift mode. This is no
+# constraint: sign-off times scan_en in shift mode. Its paths into the cfg_clk
+# and tck flops are left out, since in shift mode those flops run on core_clk
+# and the repairs, in func mode, would time them as crossings into the slow
+# clocks (2.9 ns short in trial run T2).
+proc with_scan_enable {script} {
+  set port [get_ports scan_en]
+  set slow_clocks [get_clocks {cfg_clk tck}]
+  unset_case_analysis $port
+  set_multicycle_path -setup 7 -from $port
+  set_multicycle_path -hold 6 -from $port
+  set_false_path -from $port -to $slow_clocks
+  set failed [catch {uplevel 1 $script} message options]
+  unset_path_exceptions -from $port -to $slow_clocks
+  unset_path_exceptions -setup -from $port
+  unset_path_exceptions -hold -from $port
+  set_case_analysis 0 $port
+  return -options $options $message
+}
+
 proc open_stage {name {tree_built 1}} {
   global build
   read_db $build/$name.odb

@@ -15,14 +15,19 @@ detailed_route \
 # Timing repair on extracted wires, and the last router markers. A route
 # that ends with many violations is saved as it is: repair would reroute it
 # round after round without closing.
-set violations [detailed_route -check_only]
-if {![string is integer -strict $violations]} {
-  set violations [llength [split [read [set drc [open $build/reports/route_drc.rpt]]] "\n"]]
-  close $drc
+# The marker report gives each violation a "violation type" line followed by
+# its sources and box, so the markers are counted by that line.
+set violations 0
+set drc [open $build/reports/route_drc.rpt]
+foreach line [split [read $drc] "\n"] {
+  if {[string match "*violation type*" $line]} {
+    incr violations
+  }
 }
+close $drc
 puts "router violations left: $violations"
 if {$violations < $repair_violation_limit && [info exists ::env(ROUTE_REPAIR_HOOK)]} {
-  with_delay_cells {source $::env(ROUTE_REPAIR_HOOK)}
+  with_scan_enable {with_delay_cells {source $::env(ROUTE_REPAIR_HOOK)}}
 }
 
 write_db $build/11_route.odb

@@ -14,6 +14,10 @@ set die_height 125.0
 # Rows and the power grid stop short of the west and east edges, so the
 # side pins can be reached on M6 between the grid's M6 straps' ends.
 set core_inset_x 4.05
+# Rows start one row above the south edge, so that the rails' via stacks
+# under the grid's M5 straps stay inside the outline and the top can reach
+# the south pins on M5 from below.
+set core_inset_y 0.27
 set signal_layers M2-M6
 set clock_layers M4-M6
 
@@ -51,4 +55,5 @@ set scan_chain_count 6
 
 # Placement
 set place_density 0.72
+set port_buffer_cell BUFx2_ASAP7_75t_L
 set crossbar_depth 10

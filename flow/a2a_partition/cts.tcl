@@ -60,7 +60,9 @@ detailed_placement
 # Port budgets now count from the tree's mean arrival.
 reread_constraints
 estimate_parasitics -placement
-repair_design -slew_margin 10
+with_scan_enable {
+  repair_design -slew_margin 10
+}
 repair_timing -setup
 detailed_placement
 
@@ -71,7 +73,9 @@ if {[info exists ::env(CLOCK_REPAIR_HOOK)]} {
   source $::env(CLOCK_REPAIR_HOOK)
 }
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
+with_scan_enable {
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 check_placement -verbose
 

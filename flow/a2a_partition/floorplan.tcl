@@ -16,7 +16,7 @@ read_sdc $::env(SDC)
 
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_inset_x 0 [expr {$die_width - $core_inset_x}] $die_height] \
+  -core_area [list $core_inset_x $core_inset_y [expr {$die_width - $core_inset_x}] $die_height] \
   -site $site
 source $make_tracks_script
 set_routing_layers -signal $signal_layers -clock $clock_layers

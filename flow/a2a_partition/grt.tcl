@@ -3,6 +3,7 @@
 source [file dirname [info script]]/closure.tcl
 source [file dirname [info script]]/../common/corners.tcl
 open_step 4_1_cts
+tighten_port_budgets
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
@@ -17,9 +18,13 @@ report_tns
 
 # Repair
 global_route -start_incremental
-repair_design -slew_margin 10
+with_scan_enable {
+  repair_design -slew_margin 10
+}
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"
-repair_timing -hold -hold_margin $hold_margin
+with_scan_enable {
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 global_route -end_incremental
 

@@ -51,6 +51,42 @@ foreach inst [$block getInsts] {
 }
 puts "input buffer and write registers west of the macros: $entry_registers"
 
+# Port buffers
+# Every port that switches gets a buffer of its own. A buffer whose pin lies
+# in the region joins its group, since the region keeps other cells out, and
+# every port buffer is kept from the repairs, whose unbuffering took some out.
+set ports_before [dict create]
+foreach inst [$block getInsts] {
+  dict set ports_before [$inst getName] 1
+}
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+proc inside_region {region x y} {
+  foreach box [$region getBoundaries] {
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+set port_buffers 0
+set port_buffers_in_region 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  foreach iterm [$net getITerms] {
+    set buffer [$iterm getInst]
+    if {[dict exists $ports_before [$buffer getName]]} continue
+    set_dont_touch [get_cells [$buffer getName]]
+    incr port_buffers
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    if {[inside_region $region [$pin xMin] [$pin yMin]]} {
+      $group addInst $buffer
+      incr port_buffers_in_region
+    }
+  }
+}
+puts "port buffers: $port_buffers, in the region: $port_buffers_in_region"
+
 # The crossbar and the check encoder are the logic in front of these
 # registers. They have no names of their own, so their cells are found as
 # the fan-in of the registers' inputs, up to the first registers.

@@ -3,6 +3,7 @@
 source [file dirname [info script]]/closure.tcl
 source [file dirname [info script]]/../common/corners.tcl
 open_step 5_1_grt
+tighten_port_budgets
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route \
@@ -14,7 +15,7 @@ detailed_route \
 
 # Timing repair on extracted wires, and the last router markers
 if {[info exists ::env(ROUTE_REPAIR_HOOK)]} {
-  source $::env(ROUTE_REPAIR_HOOK)
+  with_scan_enable {source $::env(ROUTE_REPAIR_HOOK)}
 }
 
 save_step 5_2_route

@@ -166,14 +166,15 @@ close $report
 puts "$latches lockup latches"
 
 # Scan enable tree
-# Leaf buffers serve the scan enable pins in tiles of 12.5 um, and one
-# buffer per column of tiles drives the leaves. The resizer sizes them later.
+# Leaf buffers serve the scan enable pins of the scan flops and the clock
+# gates in tiles of 12.5 um, and one buffer per column of tiles drives the
+# leaves. The resizer sizes them later.
 set scan_enable [port_net scan_en]
 set tile [expr {round(12.5 * $dbu)}]
 set column_width [expr {4 * $tile}]
 set tiles [dict create]
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {![regexp {^(SDFH|ICG)} [[$inst getMaster] getName]]} continue
   set iterm [$inst findITerm SE]
   lassign [centre $inst] x y
   dict lappend tiles "[expr {$x / $tile}] [expr {$y / $tile}]" $iterm
