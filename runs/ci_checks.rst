@@ -60,3 +60,38 @@ traffic seems unable to reach it. For 32, the complete flag only stops a head
 matching a slot that is complete but not yet freed, which needs a repeat of a
 7-bit ID 128 collectives late, a partner fault that the sequence check cannot
 see. Both are reasoning, not proof, and stay listed as weaknesses.
+
+Run C3: the CI checks through routing (commit 5dfdc77)
+------------------------------------------------------
+
+Run C3 is ``make test`` through ``.ci/run`` on a fresh clone of commit 5dfdc77
+with an empty HOME and a new build folder, the first run of the checks through
+detailed routing at both levels with the four lanes. It took 71 minutes (the
+previous CI run on record stopped at its 3-hour limit inside layout-partition,
+when the constraint checks still ran on the routed layouts). 23 steps passed,
+2 failed as listed (cell-share, ir-summary) and 6 failed unlisted, so the run
+failed:
+
+=====================  ======  ========  ============================================================
+Step                   Result  Time (s)  Cause
+=====================  ======  ========  ============================================================
+layout-partition       FAIL    612       hold in shift mode from scan_en into scan flops' SE pins,
+                                         -15.8 ps at FF: the flow's repairs saw scan_en held at 0
+floorplan-partition    FAIL    7         the check still wanted the macros in MY and R0, which the
+                                         floorplan turned to R180 and MX (specification, Floorplan);
+                                         utilization 59.4% of the core, under 60 to 66
+layout-engine          FAIL    2514      routing: 788 router markers (552 shorts at the partitions'
+                                         south pins); slack did not run: no typical partition view
+flat-timing-slow       FAIL    27        setup -34.0 ps at partition 7's egress outputs
+flat-timing-fast       FAIL    28        hold -8.8 ps
+clock-tree-engine      FAIL    17        partitions 5 and 6 clocked 30.2 and 35.5 ps before the top's
+                                         register mean at SS, over 30 ps
+=====================  ======  ========  ============================================================
+
+The routing check of the top took 42 of the run's 71 minutes, since the
+command splits every tile with markers and checks it again. The fixes went
+into the flow of the next commit: scan_en let free around the partition's
+repairs, port buffers and the clock gates' enable pins on the scan-enable
+tree (runs/partition_routing.rst, run P4), rows one row above the partition's
+south edge (runs/engine_routing.rst, run T1), the check's orientations, and
+the typical view among the top's final files.

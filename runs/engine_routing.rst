@@ -88,3 +88,77 @@ lower the hold cost: it comes from the parsers' ingress inputs (minimum input
 delay 0) and scan hops between flops with tens of picoseconds of derated skew.
 685,599 instances, 70% utilization. The placement picture of this run is
 runs/pictures/a2a_engine_placed.png.
+
+
+Trial run T1: the partition's rows raised
+-----------------------------------------
+
+Run C3 rebuilt the top of run E6 on a fresh clone and its router left 788
+markers: 552 shorts, one on M5 and one on M6 at each of the 35 south pins of
+every partition, where the net meets the partition's obstruction, and 190
+end-of-line markers on M4 beside the via pads of the M5 straps at x = 88.8,
+99.6 and 105.0 um, which the spine's stubs cross. The partition's abstract
+view covers every layer from y = -0.023 um, since the via stacks from the
+rails of its lowest row to its M5 straps reach 0.023 um below the outline;
+the south pins on M5 start at y = 0, so no wire could reach one from below
+without crossing the obstruction, and the router went up to M6 inside it.
+
+Trial run T1 (a scratch clone of commit 5dfdc77 with the partition changes of
+run P4 in runs/partition_routing.rst, rows one row above the south edge among
+them) routed the top with no marker at all, the end-of-line markers at the
+straps included, and its repair on extracted wires ended at -0.18 ps of setup
+and +5.4 ps of hold. Its final report read -102.6 ps at egress0_data[159] and
+-52 ps of hold at spine pins, but a session that read the written SPEF files
+one a corner read the same -0.19 ps as the repair: the final report had timed
+the extraction in memory. The final step now reads the written files back
+before it reports.
+
+
+Runs E7 and E8: the committed top routed clean
+----------------------------------------------
+
+Run E7 is the top on partition P4, at six threads, with the flow of T1 and
+the typical partition view among the final files. The router left no marker
+and no wiring fault; the final report met setup (+1.4 ps, SS) and hold
+(+7.2 ps, FF); 684,069 instances at 69.9%. The project's checks on it:
+
+=========================  ==========================================================
+Check                      E7
+=========================  ==========================================================
+clock-tree-engine          pass: core_clk skew 29.2 ps SS, partitions -17.7 to +3.5 ps
+flat-timing-slow           setup -21.8 ps at egress5_data[90]: three delay cells (166 ps
+                           at SS) on each egress output, from the repairs of hold at
+                           the clock tree and global route
+flat-timing-fast           pass
+cell-share                 hold buffers 9.82% of the top's cell area (24,366)
+ir-summary                 VSS 146.6 mV (20.9%) in the east column: the column's VSS
+                           strap of its own pair was left out by the grid generator,
+                           overlapping a power strap
+scan, reset-X, BIST        pass; equivalence of both levels proved
+=========================  ==========================================================
+
+Sign-off's slack check on E7 (``--only routing,slack``, stopped before its
+routing check ended, once E8 replaced E7) met every corner in
+func mode but one (setup +4.7 ps at SS; hold at FF under 0.05 ps short, at
+u_register_port.pending_wdata[19], reported as 0.0000) but missed in the test modes:
+scan_en into partition 7's scan_en pin by 1.28 ns at SS in shift mode, since
+the top's repairs, in func mode, saw scan_en held at 0 and left its wire up
+the stack unbuffered; hold by up to 54.7 ps in shift and capture modes from
+the BIST sequencer's fail report into the 1687 network's synchronizers, which
+are clock-domain crossings in func mode and same-clock paths when every clock
+runs on core_clk; and capture-mode setup by 633 ps from the TAP state into the
+1687 network's partition registers, the tck logic timed at the core period
+(the open item that the README has carried since the first placement).
+
+Run E8 adds to E7 a VSS strap pair on M5 and M7 in the east column and leaves
+the egress outputs' hold to the repair on extracted wires. IR drop at 1.25
+times load fell to 23.5 mV (3.36%) on VSS, now at the west edge (x = 0.49
+um, 7.3 um from the first VSS strap), and the hold buffers to 9.71%. Flat
+timing still missed setup by 16.6 ps at egress1_data[89]: the repair on
+extracted wires turned the output's buffer into a delay cell and added two
+more (170 ps at SS), since the top, timed on the partition's views, needs
+that hold at FF, while flat timing on both netlists shows the hold met with
+room and the setup missed. The two timings disagree by more than the
+write_timing_model effects that the closing notes name; the cause is not
+found, and the miss is listed. Flat timing at FF missed hold by 3.5 ps at
+ingress4_header[2] into its parser.

@@ -103,3 +103,52 @@ condition; the repair's quick extraction did not see them. Both are listed in
 the sign-off pending list with the sign-off run's own figures. The clock
 figures come from the project's clock-tree check (make clock-tree-partition);
 2,691 hold buffers were added in all.
+
+Run P4: scan enable, port buffers and the south rows
+----------------------------------------------------
+
+Run P4 is the partition on the flow of the commit that records it, rebuilt
+from the RTL at eight threads. Against P3 it changes four things, each for a
+miss that a run showed:
+
+- The clock gates' enable pins (SE) join the scan-enable tree's leaf tiles.
+  Before, they hung on the root net, and 19 of them were over the 320 ps slew
+  limit in sign-off run S1.
+- Every switching port gets a buffer after the first placement, kept from the
+  repairs (set_dont_touch), since setup repair's unbuffering had left 268
+  spine inputs with no buffer (S1's electrical miss). The buffers whose pin
+  lies in the input region join its group. 2,439 buffers were added.
+- scan_en is let free around the repairs of limits and hold (its setup on
+  seven core periods, which fit in the shift period), since run C3's
+  layout-partition step failed sign-off's shift-mode hold at the SE pins by
+  up to 15.8 ps at FF: the functional constraints had held scan_en at 0 in
+  every repair.
+- From global routing on, the repairs time every port against its budget
+  plus 15 ps, since the flow's budgets, taken with both corners loaded, count
+  from a register up to 15 ps from sign-off's; without it a spine input
+  missed by 3.3 ps and then egress_ready by 9.1 ps in two trial runs.
+- The rows start one row above the south edge, so that the rails' via stacks
+  under the M5 straps (down to y = -0.023 um) stay inside the outline. The
+  abstract view's obstructions had reached below the edge, and the top's
+  router could reach no south pin without a short (run T1 in
+  runs/engine_routing.rst).
+
+Results, all on run P4's layout:
+
+==========================================  ===================================================
+Check                                       Result
+==========================================  ===================================================
+Router markers, wiring faults               0, 0
+Sign-off electrical and slack               both pass (``--only electrical,slack``): setup
+                                            +6.3 ps, hold +5.7 ps over every mode at SS, TT, FF
+Floorplan check                             6 of 6 pass: utilization 60.3% at placement
+Clock tree (make clock-tree-partition)      skew 37.8 ps SS, 27.4 ps FF; SRAM clock 64.6 to
+                                            80.7 ps ahead at SS
+Cells (make cell-share)                     45,344 cells, SLVT 4.1%, hold buffers 1.52% of cell
+                                            area (1,492 buffers)
+Instances, utilization after routing        108,800, 61%
+==========================================  ===================================================
+
+The whole sign-off run S1 was made on P3; on P4 the checks that S1 failed
+(electrical and slack) were run again and pass, and the CI steps run
+placement, macros, grid, routing and slack on every build.
