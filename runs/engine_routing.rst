@@ -162,3 +162,36 @@ room and the setup missed. The two timings disagree by more than the
 write_timing_model effects that the closing notes name; the cause is not
 found, and the miss is listed. Flat timing at FF missed hold by 3.5 ps at
 ingress4_header[2] into its parser.
+
+
+Trial run T2 and run E9: scan_en in the top's repairs
+-----------------------------------------------------
+
+The top's repairs now let scan_en free, as the partition's do, with its setup
+on seven core periods. In trial run T2 that also timed scan_en into the
+cfg_clk and tck flops' enable pins as crossings into those slow clocks, 2.9
+ns short, and the repairs spent their rounds there (the routed repair ended
+at -2,884 ps). Run E9 (commit d856463) leaves those paths out of the repairs,
+since in shift mode the flops run on core_clk.
+
+Run E9 routed with no marker and no wiring fault; its repair on extracted
+wires ended at +0.7 ps of setup and +1.1 ps of hold, and the final report,
+now on the written parasitics, met both (total negative slack 0). 680,338
+instances at 69.9%. The project's checks on it:
+
+=========================  ==========================================================
+Check                      E9
+=========================  ==========================================================
+clock-tree-engine          pass: core_clk skew 31.3 ps SS, 31.4 ps FF; partitions
+                           -19.9 to +3.6 ps (SS) and -12.9 to +4.3 ps (FF)
+flat-timing-slow           setup -27.8 ps from egress1_ready into partition 1's egress
+                           buffer; the egress outputs now meet
+flat-timing-fast           pass
+cell-share                 hold buffers 8.19% of the top's cell area (20,720), SLVT 2.7%
+ir-summary                 VSS 23.7 mV (3.39%) at the west edge (x = 0.49 um); VDD 1.90%;
+                           sums through the partitions 1.25% VDD, 1.89% VSS
+=========================  ==========================================================
+
+Scan shift, the reset check, BIST and equivalence were run on E8, whose
+netlist differs from E9's only in repair buffers; CI runs them on every build.
+The whole sign-off run of E9 is run S3 (runs/signoff.csv when it ends).

@@ -29,9 +29,21 @@ P3   partition  54d1ad4   GDS                   -6.07      -0.127    -27.0  92 (
 E5   top        2c0aa2b+  GDS, route not clean  +4.6       0         -71    526,319 (GR)      3.29 M  609,374 instances, 69%            engine_routing.rst
 S1   partition  54d1ad4   whole sign-off        met        0         met    --                --      OPEN: 3 checks fail               partition_routing.rst
 S2   partition  11205a5   gatesim, structure    --         --        --     --                --      both pass                         signoff_partition_s1.txt
+E6   top        bcd9381   GDS, route not clean  -126       --        -74    4 (GR)            799     685,599 instances, 70%            engine_routing.rst
+C3   both       5dfdc77   GDS, CI checks        --         --        --     --                788     6 CI steps fail unlisted          ci_checks.rst
+T1   top        5dfdc77+  GDS                   -0.2       --        +5.4   --                0       691,180 instances                 engine_routing.rst
+P4   partition  d856463   GDS                   +6.3 (SO)  0         +5.7   --                0       108,800 instances, 61%            partition_routing.rst
+E7   top        d856463-  GDS                   +1.4       0         +7.2   --                0       684,069 instances, 69.9%          engine_routing.rst
+E8   top        d856463-  GDS                   +0.3       0         +5.2   --                0       682,568 instances                 engine_routing.rst
+T2   top        d856463-  GDS                   -2,884     -1,374    +5.1   --                0       685,114 instances                 engine_routing.rst
+E9   top        d856463   GDS                   +0.7       0         +1.1   --                0       680,338 instances, 69.9%          engine_routing.rst
 ===  =========  ========  ====================  =========  ========  =====  ================  ======  ================================  =============================
 
-A commit with a + means the working tree after that commit; the flow that
+A commit with a + means the working tree after that commit, and one with a -
+the working tree before it, with part of its changes (E7: without the east
+column's VSS straps, the deferred egress hold and the top's scan-enable
+repair; E8: without the scan-enable repair; T2: with it on every clock);
+P4's setup is sign-off's (SO), over every mode; the flow that
 the G runs led to was committed as 54d1ad4, and E5's changes to the top's
 route steps with its record. S1 is the whole sign-off run of the P3 layout
 (runs/signoff.csv); its slack column is sign-off's, over every mode at both

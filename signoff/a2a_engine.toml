@@ -175,3 +175,13 @@ reason = "start bits and the Test-Logic-Reset indication, each into a two-flop s
 scheme = "synchroniser"
 from = ["u_test_access.u_bist_sequencer.done_report*", "u_test_access.u_bist_sequencer.fail_report*"]
 reason = "done and fail levels into synchronizers of the 1687 network; fail bits are stable while done is high"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the scan stitching places where a chain passes from one clock root to another (design review DR-33)"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "the register port takes byte addresses and ignores bits [1:0] (interface document, register port)"

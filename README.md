@@ -2,46 +2,49 @@
 
 Taupo-A2A is the all-to-all transpose engine of one eight-rank group of a scale-up switch, in ASAP7 at 1.4 GHz. Eight ingress links of 256 bits send every collective's chunks, the engine writes each beat into the partition of its destination rank, and each partition drains its complete column, in source-rank order, on its own egress link. The design has two levels: eight identical hardened partitions (`a2a_partition`, 12 SRAM macros each, 96 in all) and the top (`a2a_engine`) with the parsers, the spine, the register port, the TAP with its IEEE 1687 network and the BIST sequencer.
 
-![Routed partition: input logic west of the macro row, drain and egress at the east end](runs/pictures/a2a_partition_routed_small.png)
+![Routed partition (run P3): input logic west of the macro row, drain and egress at the east end](runs/pictures/a2a_partition_routed_small.png)
 
 ## Status
 
-Both levels are taken through clock trees, routing, fill, extraction and GDS at full size by `make signoff`. The partition is routed clean and has had a whole sign-off run; the top is routed but not clean, so neither level is signed off. Each figure below names its run in `runs/table.rst`: P3 is the routed partition and S1 its whole sign-off run, both on the flow of commit 54d1ad4 (later commits change no partition step; a rebuild at the same thread count read the same figures); E5 is the top's routing on commit 2c0aa2b; C2 is the last CI run (commit f5e8d90) for the figures that no later run has measured again.
+Both levels are taken from the RTL through scan, clock trees, routing, fill, extraction and GDS at full size by `make signoff`, and both now route with no router marker. Neither level is signed off: the partition passes every check that its last whole sign-off run failed, and the top misses timing in its test modes. The RTL is frozen at commit 5a464c2 (`runs/rtl_freeze.rst`). Each figure below names its run in `runs/table.rst`: P4 is the routed partition and E9 the routed top, both on the flow of commit d856463; S1 is the whole sign-off run of the earlier partition P3 (commit 54d1ad4); C3 is the last CI run on record (commit 5dfdc77); E7 is the top on the flow before E9's scan-enable repair.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Drain throughput, destination-rotating workload | at least 2.865 Tb/s | 2.8683 Tb/s | sign-off bench, runs C2 and S1 |
-| Ingress pin to beat written, no contention | at most 9 cycles | 8 far, 7 near | `make latency`, run C2 |
-| Egress pop to beat at the east pin | at most 7 cycles | 5 | `make latency`, run C2 |
-| Partition, every mode at SS and FF (sign-off slack) | met | met: 72 of 72 slack items pass | run S1 |
-| Partition utilization | 63% | 60.6% after routing (outline 280.8 x 125 um, see DR-30) | run P3 |
-| Partition routing | clean | 0 router violations, 0 wiring faults; sign-off routing, placement, macros, grid, LVS pass | runs P3, S1 |
-| Partition static IR drop (sign-off) | at most 1% in the partition | passes | run S1 |
-| Partition clock tree | balanced, SRAMs early | skew 35.7 ps SS / 26.4 ps FF; SRAM clock 50 to 64 ps ahead at SS | `make clock-tree-partition`, run P3 |
-| Top, every mode at SS and FF | met | not signed off: with planned spine trunks global routing fits (4 tracks over) but detailed routing leaves 799 violations at the partitions' south pins | run E6 |
-| Top clock tree, partitions aligned (DR-11) | within 30 ps | -14.7 to +11.4 ps; top skew 30.5 ps SS | `make clock-tree-engine` on the tree of run E5 |
-| Scan chains, shift through every chain on the netlists | pass | all 56 chains pass on the routed netlists (6 per partition, 8 at the top, 1,947 to 2,302 flops) | `make gatesim-scan-engine`, runs P3 and E5 |
-| Routed partition netlist equal to the RTL | proved | proved by the equivalence checker in 18 s; sign-off equiv and rtl pass | run P3, S1 |
-| Mutants caught (sign-off) | 26 of 30, 14 of 20 in control | top's draw 27 of 30 and 19 of 20 (run C2); partition's draw 30 of 30 and 18 of 20 with the new bench tests (commit 485d5b8) | runs C2, S1 |
-| Coverage of lines and branches | 90% | 99.7% lines, 97.3% branches (top with the partitions) | sign-off coverage check of the top; the partition passes in S1 |
-| SLVT share | at most 25% of cells | partition 4.0%, top 0.8% | `make cell-share`, runs P3 and E5 |
-| Hold buffers | under 7% of cell area | partition 2.72%; top 12.33% (30,458 buffers), missed | `make cell-share`, runs P3 and E6 |
-| Static IR drop at 1.25 times load, summed over the levels | at most 3% per rail | through the partitions 1.38% VDD, 2.22% VSS; the top's east column 18.7% on VSS, missed | `make ir-summary`, runs P3 and E5 |
-| BIST over all 96 macros from the TAP on the final netlist | passes | passes, done after 11,960 core cycles | `make gatesim-bist`, runs P3 and E5 |
-| No control output unknown after reset (four states) | none | on the RTL passes after the decoder fix (DR-32); the netlist run on the rebuilt partition is not recorded yet | `make gatesim-reset-x-rtl`, commit 5a464c2 |
-| Partition DRC | clean | sign-off drc passes | run S1 |
-| Gate-level bench on the synthesized and routed partition netlists (sign-off gatesim) | every run passes | passes, with the stuck-macro runs (S1 missed them until the SRAM models matched netlist names) | run S2 |
+| Drain throughput, destination-rotating workload | at least 2.865 Tb/s | 2.8683 Tb/s | sign-off bench, runs C3 and S1 |
+| Ingress pin to beat written, no contention | at most 9 cycles | 8 far, 7 near | `make latency`, run C3 |
+| Egress pop to beat at the east pin | at most 7 cycles | 5 | `make latency`, run C3 |
+| Partition, every mode at SS, TT and FF (sign-off slack) | met | met: 72 of 72 items, setup +6.3 ps, hold +5.7 ps | sign-off `--only electrical,slack` on run P4 |
+| Partition electrical (slew, capacitance, port buffers) | met | passes (19 scan-enable pins and 268 bare inputs of S1 mended) | the same run on P4 |
+| Partition utilization | 63% | 60.3% at placement, 61% after routing (outline 280.8 x 125 um, see DR-30) | run P4 |
+| Partition routing | clean | 0 router markers, 0 wiring faults; sign-off routing, placement, macros, grid, LVS, DRC pass on P3 | runs P4, S1 |
+| Partition static IR drop (sign-off) | at most 1% in the partition | passes on P3; the project's check reads 0.26% VDD and 0.23% VSS on P4 | runs S1, P4 |
+| Partition clock tree | balanced, SRAMs early | skew 37.8 ps SS / 27.4 ps FF; SRAM clock 64.6 to 80.7 ps ahead at SS | `make clock-tree-partition`, run P4 |
+| Top routing | clean | 0 router markers, 0 wiring faults (788 in C3) | run E9 |
+| Top, func mode at SS and FF (final report) | met | met: setup +0.7 ps, hold +1.1 ps at the repair's last round | run E9 |
+| Top, every mode (sign-off slack) | met | missed in test modes: shift hold 54.7 ps and capture setup 633 ps (E7), shift scan_en setup 1.28 ns (E7, repaired in E9, not re-measured) | run E7; E9 in the whole run below |
+| Top clock tree, partitions aligned (DR-11) | within 30 ps | -19.9 to +3.6 ps at SS, -12.9 to +4.3 at FF; core_clk skew 31.3 ps SS | `make clock-tree-engine`, run E9 |
+| Flat timing across the hierarchy, SS and FF | met | FF met; SS setup -27.8 ps from egress1_ready into partition 1 | `make flat-timing-slow`, `-fast`, run E9 |
+| Scan chains, shift through every chain on the netlists | pass | all 56 chains (6 per partition, 8 at the top) | `make gatesim-scan-engine`, runs P4 and E8 |
+| Routed netlists equal to the RTL | proved | proved at both levels by the equivalence checker | `make equivalence-partition`, `-engine`, runs P4 and E8 |
+| Mutants caught (sign-off) | 26 of 30, 14 of 20 in control | top's draw 27 of 30 and 19 of 20; partition's draw 30 of 30 and 18 of 20 | runs C3, S1 with commit 485d5b8 |
+| Coverage of lines and branches | 90% | 99.7% lines, 97.3% branches (top with the partitions) | sign-off coverage, run C3 |
+| SLVT share | at most 25% of cells | partition 4.1%, top 2.7% | `make cell-share`, runs P4 and E9 |
+| Hold buffers | under 7% of cell area | partition 1.52%; top 8.19% (20,720 buffers), missed | `make cell-share`, runs P4 and E9 |
+| Static IR drop at 1.25 times load, summed over the levels | at most 3% per rail | sums through the partitions 1.25% VDD, 1.89% VSS; the top's own cells 1.90% VDD and 3.39% VSS at the west edge, missed | `make ir-summary`, runs P4 and E9 |
+| BIST over all 96 macros from the TAP on the final netlist | passes | passes | `make gatesim-bist`, runs P4 and E8 |
+| No control output unknown after reset (four states) | none | passes on the RTL and on the routed netlists (27 control outputs) | `make gatesim-reset-x-rtl`, `make gatesim-reset-x`, runs P4 and E8 |
+| Gate-level bench on the partition netlists (sign-off gatesim) | every run passes | passes, with the stuck-macro runs | run S2 |
 
-Closed: the function at RTL, both latencies, the partition's routed layout (clean route, every mode's slack at both corners, LVS, grid, IR in the partition, equivalence, crossings, coverage), the top's clock tree with the partitions aligned to it.
+Closed: the function at RTL, both latencies, the partition's routed layout (clean route, every mode's sign-off slack at all three corners, electrical, equivalence), the top's routed layout (no router marker, func-mode timing met in the final report, equivalence), both clock trees with the partitions aligned, scan shift, BIST and the reset check on the routed netlists, RTL freeze.
 
-Open, and listed with figures in `signoff/pending` and `doc/design_review.rst`:
+Open, and listed with figures in `signoff/pending`, `doc/design_review.rst` and `runs/`:
 
-- The top's spine now has planned trunks and global routing fits (run E6), but detailed routing leaves 799 violations at the partitions' south pins and the route step's violation count is wrong (it counts report lines), so repair on extracted wires was skipped. Its whole sign-off run has not been made.
-- Partition sign-off run S1: 19 scan-enable pins over the slew limit and 268 bare spine inputs (both need an ECO on the routed partition), and the partition's own mutant draw at 25 of 30 caught (26 needed; its survivors point at tests not written yet).
-- The project's own checks on the routed layouts: the top's hold-buffer share (10.81%), the VSS drop of the top's east column and the egress error outputs unknown after reset miss. Flat timing across the hierarchy is written and seen to fail on its bad input but has not run on the routed layouts, since the top's extraction rests on a route with violations.
+- The top's timing in the test modes: the flow repairs func mode only, so the same-clock hold of the BIST fail report into the 1687 synchronizers in shift and capture modes and the tck logic at the core period in capture mode are unrepaired (`a2a_engine:slack`).
+- Flat timing at SS: the egress_ready budget at the partition pin (401 ps) leaves the top's buffer and wire 80 ps, and flat timing reads 27.8 ps more.
+- The top's hold-buffer share (8.19%) and the VSS drop of the top's west edge cells (3.39%).
+- The whole sign-off run of the top, started on run E9, and a whole sign-off run of the partition's layout P4 (S1 was on P3); where one is not in `runs/signoff.csv`, it did not end in the session.
 - Lockup latches at the top only between clock roots (DR-33).
-- CI through routing is written (`make test`) and has not been run end to end; the last CI run (C2) covered the flow to placement.
-- RTL freeze is not declared: the top still needs its routing, which may call for changes at the spine.
+- CI through routing at both levels (`make test`): run C3 took 71 minutes and failed six steps, which the flow of commit d856463 mends; its own CI run is recorded in `runs/ci_checks.rst` when it ends.
 
 ## Building and testing
 
