@@ -54,7 +54,11 @@ scan flops' SI pins (-2,429 ps). E1's figure is dominated by the clock-mux
 leak; with the leak blocked in a scratch copy of the constraints it read
 -288 ps. GR is the congestion estimate of a trial global route.
 
-The pictures in runs/pictures/ were made by the flows' picture targets
-(``make partition-picture`` and ``make engine-picture``) from the placed
-layouts of runs P2 and E3 and, for a2a_partition_routed_small.png, the routed
-layout of run P3, and scaled with ImageMagick's convert.
+The pictures in runs/pictures/ were made by the flows' picture script
+(flow/*/picture.tcl, through ``make partition-picture`` and ``make
+engine-picture``) and scaled with ImageMagick's convert:
+a2a_partition_placed.png and a2a_engine_placed.png from the placed layouts of
+runs P2 and E6 (a2a_engine_placed_small.png from E3), a2a_partition_routed_small.png
+from the routed layout of run P4 (commit d856463, built by CI run C4's
+partition-flow step), and a2a_engine_routed_small.png from the routed layout
+of run E9, drawn by the top's picture script on final.def.
