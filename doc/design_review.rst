@@ -475,3 +475,26 @@ control draw 18 of 20 (run of the mutant check on commit 5a464c2 with these
 tests). The tests reach the macros through a small hook package in each
 behavioural macro model, since the bench names no instance inside the
 design.
+
+Weaknesses found in the routed runs
+-----------------------------------
+
+These were found by reading the reports of runs C3 to E9 (runs/) and stand
+open:
+
+- The flow repairs func mode only. Test-mode paths that func mode does not
+  time (same-clock hold between the core and tck domains when every clock
+  runs on core_clk, the tck logic at the core period in capture mode) are
+  left to sign-off, which misses them at the top.
+- Timing on the partition's views and flat timing on both netlists disagree
+  at the egress ports: on the views the routed top needed three delay cells
+  of hold on each egress output, where flat timing shows that hold met with
+  room and the setup missed (run E8). The cause is not found; the budgets at
+  the partition's egress pins rest on the views.
+- The partition's port buffers are kept from the repairs and so are never
+  resized: each is a BUFx2, and the ports with least margin (spine inputs,
+  egress_ready) meet sign-off by a few picoseconds.
+- The port budgets in the partition's late repairs carry a fixed 15 ps margin
+  for the difference between the flow's reference register and sign-off's;
+  the difference was read off two runs, not bounded.
+- The top's hold buffers stay above the 7% share (8.19% in run E9).
