@@ -109,10 +109,20 @@ module a2a_write_path
     // The drain reserves a bank a cycle before its first read, so a write
     // and a read never load the same register. The check waits for a known
     // reset, since the reset tree is unknown in the first cycles of a
-    // four-state run.
+    // four-state run, and until the reset has been seen low, since in a
+    // two-state run of the top's netlists the reset relays start at random
+    // values and may read high before any reset reaches the partition.
+`ifndef SYNTHESIS
+    logic reset_seen = 1'b0;
+    always @(posedge core_clk) begin
+      if (rst_n === 1'b0) begin
+        reset_seen <= 1'b1;
+      end
+    end
     no_read_write_collision: assert property (
-      @(posedge core_clk) disable iff (rst_n !== 1'b1) !(write_valid[bank] && read_request[bank])
+      @(posedge core_clk) disable iff (!reset_seen || rst_n !== 1'b1) !(write_valid[bank] && read_request[bank])
     );
+`endif
   end
 
 endmodule
