@@ -34,3 +34,14 @@ router markers, its timing at the egress outputs and spine pins, the top's
 hold-buffer share and the VSS drop of its east column) are taken as layout
 work: none of them is traced to the RTL by a report so far. If one is, the
 change is made under the rule above.
+
+Changes after the freeze
+------------------------
+
+=========  ==========================================================  ===========================================================
+Commit     Change                                                      Reason
+=========  ==========================================================  ===========================================================
+eb1d784    the write path's collision assertion waits until its reset  failing test: sign-off's gate-level runs of the top failed
+           has been seen low (simulation only, outside synthesis)      24 of 24 at time 0, the partitions' resets reading high on
+                                                                       random start values before any reset reached them
+=========  ==========================================================  ===========================================================

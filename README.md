@@ -8,7 +8,7 @@ Taupo-A2A is the all-to-all transpose engine of one eight-rank group of a scale-
 
 ## Status
 
-Both levels are taken from the RTL through scan, clock trees, routing, fill, extraction and GDS at full size by `make signoff`, and both now route with no router marker. Neither level is signed off: the partition passes every check that its last whole sign-off run failed, and the top misses timing in its test modes. The RTL is frozen at commit 5a464c2 (`runs/rtl_freeze.rst`). Each figure below names its run in `runs/table.rst`: P4 is the routed partition and E9 the routed top, both on the flow of commit d856463; S1 is the whole sign-off run of the earlier partition P3 (commit 54d1ad4); C3 is the last CI run on record (commit 5dfdc77); E7 is the top on the flow before E9's scan-enable repair.
+Both levels are taken from the RTL through scan, clock trees, routing, fill, extraction and GDS at full size by `make signoff`, and both now route with no router marker. Neither level is signed off: the partition passes every check that its last whole sign-off run failed, and the top misses timing in its test modes. The RTL is frozen at commit 5a464c2, with one later change to a simulation-only assertion for a failing test (commit eb1d784; `runs/rtl_freeze.rst`). Each figure below names its run in `runs/table.rst`: P4 is the routed partition and E9 the routed top, both on the flow of commit d856463; S1 is the whole sign-off run of the earlier partition P3 (commit 54d1ad4); C3 is the last CI run on record (commit 5dfdc77); E7 is the top on the flow before E9's scan-enable repair.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
