@@ -95,3 +95,42 @@ repairs, port buffers and the clock gates' enable pins on the scan-enable
 tree (runs/partition_routing.rst, run P4), rows one row above the partition's
 south edge (runs/engine_routing.rst, run T1), the check's orientations, and
 the typical view among the top's final files.
+
+Run C4: the CI checks on commit 72641c7
+---------------------------------------
+
+Run C4 is ``make test`` through ``.ci/run`` on a fresh clone of commit 72641c7
+(the flow of d856463 with its records), with an empty HOME and a new build
+folder, while two whole sign-off runs used the same machine. It passed: 28
+steps passed and 3 failed as signoff/pending lists (flat-timing-slow,
+cell-share, ir-summary), in 81 minutes.
+
+=====================  ======  ========  ============================================================
+Step                   Result  Time (s)  What it showed
+=====================  ======  ========  ============================================================
+partition-flow         pass    259       the partition to GDS (run P4's layout)
+engine-flow            pass    821       the top to GDS (run E9's layout)
+layout-partition       pass    612       placement, macros, grid, routing and slack pass
+layout-engine          pass    3260      placement, macros, grid and routing pass (routing: 6 of 6,
+                                         3,255 s); slack open as listed (a2a_engine:slack)
+floorplan-partition    pass    7         6 of 6, utilization 60.3%, macros R180 and MX
+flat-timing-slow       listed  27        setup -27.8 ps at egress1_ready into partition 1
+flat-timing-fast       pass    30
+clock-tree-engine      pass    12        partitions -19.9 to +3.6 ps from the top's mean at SS
+cell-share             listed  2         the top's hold buffers 8.19%
+ir-summary             listed  86        the top's west-edge VSS 3.39%
+function-engine        pass    959       lock, design, bench, mutants and coverage
+=====================  ======  ========  ============================================================
+
+Every other step (tools, function-partition, latency, early-partition,
+early-engine, floorplan-engine, floorplan-bad-input, equivalence at both
+levels, the netlist simulations and each check's failing input) passed as in
+C3. The routing check of the top splits the tiles where it first finds
+markers and checks them again; on this clean route it found markers in two
+tiles and none in the end, and took 54 of the 81 minutes.
+
+Commits after 72641c7 change no flow step: the README and records, the top's
+sign-off configuration ([[allow]] for the lockup latches and the ignored
+address bits, read by the structure check only), and an assertion that
+synthesis does not read (commit eb1d784), after which the function steps
+were run again on their own (below).
