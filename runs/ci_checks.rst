@@ -134,3 +134,8 @@ sign-off configuration ([[allow]] for the lockup latches and the ignored
 address bits, read by the structure check only), and an assertion that
 synthesis does not read (commit eb1d784), after which the function steps
 were run again on their own (below).
+
+The function steps again on commit 2e0fc48, which holds the assertion change:
+function-partition passed in 140 s, function-engine (lock, design, bench,
+mutants, coverage) in 944 s, and gatesim-reset-x-rtl in 1 s, each as
+``make test-STEP`` on a fresh clone with an empty HOME.
