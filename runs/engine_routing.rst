@@ -194,4 +194,4 @@ ir-summary                 VSS 23.7 mV (3.39%) at the west edge (x = 0.49 um); V
 
 Scan shift, the reset check, BIST and equivalence were run on E8, whose
 netlist differs from E9's only in repair buffers; CI runs them on every build.
-The whole sign-off run of E9 is run S3 (runs/signoff.csv when it ends).
+The whole sign-off run of E9 is run S4.
