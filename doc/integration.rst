@@ -195,17 +195,25 @@ Views
 The hand-off holds these views of each level.
 make engine-views writes the partition's abstract and its Liberty models at the
 three corners, which the top's own layout reads.
-The final files are written by the routed flow of each level, which does not
-exist in full yet.
+The final files are written by the routed flow of each level, and make
+handoff writes the hand-off views of both levels from the routed layouts into
+build/LEVEL/handoff/: Liberty at each corner (each in a run of its own, from
+an SDC without its driving-cell lines), the abstract LEF, and the SDC of each
+mode with its port budgets resolved. The partition's abstract covers M1 to M6
+from its outline exactly (0 to 280.8 um by 0 to 125 um): its rows start one
+row above the south edge, so no shape of it reaches below the edge, and the
+top reaches the south pins on M5 from below.
 
 =================  ===============================================  ===============================================
 View               a2a_partition                                    a2a_engine
 =================  ===============================================  ===============================================
 GDS                build/a2a_partition/final.gds                    build/a2a_engine/final.gds
 DEF                build/a2a_partition/final.def                    build/a2a_engine/final.def
-LEF                build/a2a_engine/views/a2a_partition.lef,        not built yet
-                   pins and M1 to M6 obstructions
-Liberty            build/a2a_engine/views/a2a_partition_CORNER.lib  not built yet
+LEF                build/a2a_partition/handoff/a2a_partition.lef    build/a2a_engine/handoff/a2a_engine.lef
+                   (the top reads build/a2a_engine/views/), pins
+                   and M1 to M6 obstructions
+Liberty            build/a2a_partition/handoff/a2a_partition_       build/a2a_engine/handoff/a2a_engine_CORNER.lib
+                   CORNER.lib (the top reads views/)
 Netlist            build/a2a_partition/final.v, and final_pg.v      build/a2a_engine/final.v, and final_pg.v with
                    with power pins                                  power pins, partitions as instances of
                                                                     a2a_partition

@@ -195,3 +195,12 @@ ir-summary                 VSS 23.7 mV (3.39%) at the west edge (x = 0.49 um); V
 Scan shift, the reset check, BIST and equivalence were run on E8, whose
 netlist differs from E9's only in repair buffers; CI runs them on every build.
 The whole sign-off run of E9 is run S4.
+
+Hand-off views
+--------------
+
+``make handoff`` on the layouts of runs P4 and E9 (commit e45ea66's build)
+wrote every view of both levels: Liberty at SS, TT and FF, the abstract LEF
+and the SDC of each mode (four at the partition, five at the top). The
+partition's abstract covers M1 to M6 from y = 0, against y = -0.023 um before
+run P4.
