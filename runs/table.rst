@@ -38,6 +38,7 @@ E8   top        d856463-  GDS                   +0.3       0         +5.2   --  
 T2   top        d856463-  GDS                   -2,884     -1,374    +5.1   --                0       685,114 instances                 engine_routing.rst
 E9   top        d856463   GDS                   +0.7       0         +1.1   --                0       680,338 instances, 69.9%          engine_routing.rst
 S3   partition  f13f719   whole sign-off        +6.3       0         +5.7   --                0       SIGNOFF PASS: 27 checks pass      signoff_partition_s3.txt
+S4   top        1a93cad   whole sign-off, part  -15.2      --        --     --                --      slack, crossings, ir miss         signoff_engine_s4_partial.txt
 ===  =========  ========  ====================  =========  ========  =====  ================  ======  ================================  =============================
 
 A commit with a + means the working tree after that commit, and one with a -

@@ -8,7 +8,7 @@ Taupo-A2A is the all-to-all transpose engine of one eight-rank group of a scale-
 
 ## Status
 
-Both levels are taken from the RTL through scan, clock trees, routing, fill, extraction and GDS at full size by `make signoff`, and both route with no router marker. **The partition is signed off**: its whole sign-off run S3 on layout P4 ends in SIGNOFF PASS (27 checks, `runs/signoff_partition_s3.txt`, figures in `runs/signoff.csv`). The top is not signed off: it meets func-mode timing in the flow's final report and passes sign-off's placement, macro, grid and routing checks, but sign-off's slack misses in func mode at the ingress pins (15.2 ps) and in the test modes, and its crossing check fails on one scan hop. The RTL is frozen at commit 5a464c2, with one later change to a simulation-only assertion for a failing test (commit eb1d784; `runs/rtl_freeze.rst`). CI (`make test`) passes on commit 72641c7 (run C4, 81 minutes, `runs/ci_checks.rst`); later commits change no flow step.
+Both levels are taken from the RTL through scan, clock trees, routing, fill, extraction and GDS at full size by `make signoff`, and both route with no router marker. **The partition is signed off**: its whole sign-off run S3 on layout P4 ends in SIGNOFF PASS (27 checks, `runs/signoff_partition_s3.txt`, figures in `runs/signoff.csv`). The top is not signed off: it meets func-mode timing in the flow's final report and passes sign-off's placement, macro, grid and routing checks, but sign-off's slack misses in func mode at the ingress pins (15.2 ps) and in the test modes, its crossing check fails on one scan hop, and its sign-off IR drop check misses. The RTL is frozen at commit 5a464c2, with one later change to a simulation-only assertion for a failing test (commit eb1d784; `runs/rtl_freeze.rst`). CI (`make test`) passes on commit 72641c7 (run C4, 81 minutes, `runs/ci_checks.rst`); later commits change no flow step.
 
 Each figure below names its run in `runs/table.rst`: P4 is the routed partition and E9 the routed top, both on the flow of commit d856463; S3 is the partition's whole sign-off run; C4 is the CI run; E7 and E8 are the top's runs just before E9.
 
@@ -43,7 +43,7 @@ Open, and listed with figures in `signoff/pending`, `doc/design_review.rst` and 
 - The top's crossing check (`a2a_engine:crossings`): scan chain 7 leaves a synchronizer's first stage into a lockup latch; the top's stitching must skip those stages.
 - Flat timing at SS (`flat-timing-slow`): the egress_ready budget at the partition pin leaves the top's buffer and wire 80 ps, and flat timing reads 27.8 ps more.
 - The top's hold-buffer share (8.19%, `cell-share`) and the VSS drop of the top's west-edge cells (3.39%, `ir-summary`).
-- The top's whole sign-off run: run S4 on E9 was started twice; the first stopped when the machine ran out of memory with CI and the partition's run beside it. Its checks that ended are in `runs/engine_routing.rst`; it is not in `runs/signoff.csv` unless it ended in this session.
+- The top's whole sign-off run S4 on E9 did not end in this session (the first attempt was stopped by the machine for memory with CI and the partition's run beside it; the second was stopped with the session after 70 minutes). Of the checks that ended, lock, size, structure, design, rtl, placement, equiv, bench, coverage, grid, gatesim, power, macros, parasitics, electrical, corners and lvs pass; slack and crossings are open as listed; ir fails: static drop 8.39% VDD and 10.85% VSS inside the partitions against 2% (`a2a_engine:ir`), where the project's own sum reads under 2%, so the two models of the partitions' current differ (`runs/signoff_engine_s4_partial.txt`). Drc, sdc, constrained, exceptions, clocks and mutants of the top were not reached; the top's placement, macros, grid and routing checks pass in CI run C4.
 - Lockup latches at the top only between clock roots (DR-33).
 
 ## Building and testing
