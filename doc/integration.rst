@@ -158,22 +158,26 @@ The power pins are the vertical M9 straps.
 Layer  Straps                Role
 =====  ====================  ====================================================================
 M1-M2  0.018 um rails        the top's standard cell rows
-M5     0.12 um, 10.8 um      the west strip
+M5     0.12 um, 10.8 um      the west strip, with one more VSS strap at its west edge
 M7     0.544 um, 10.8 um     over the whole engine, landing on each partition's M6 straps
-M8     1.6 um, 12.5 um       over the whole engine
-M9     1.6 um, 50 um a rail  one strap of each rail under every column of bumps, 25 um apart
+M8     1.6 um, 6.25 um       over the whole engine, VDD and VSS alternating
+M9     1.6 um, 4.8 um        a group of five straps of one rail under every column of bumps
 =====  ====================  ====================================================================
 
-The mesh is fed from bumps on the M9 straps, 50 um apart on each rail, in a
-checkerboard with VSS offset from VDD by 25 um in both directions.
-The points below are measured from the engine's lower left corner, unrotated,
-and the IR-drop analysis puts a source at each of them.
+The mesh is fed from bumps at 50 um pitch on each rail.
+Each column of bumps is all of one rail, and the VDD and VSS columns
+alternate 25 um apart, so every bump of a rail stands over a group of five M9
+straps of that rail, 20.8 um across.
+We assume that each bump's pad covers its group, and the IR-drop analysis
+feeds each strap of the group at the bump's y and 8 um to either side of it.
+The bump centres below are measured from the engine's lower left corner,
+unrotated.
 
 =====  =====  =========================  =====================
-Rail   Bumps  x (um), i = 0 to 6         y (um)
+Rail   Bumps  x (um)                     y (um)
 =====  =====  =========================  =====================
-VDD    154    24.632 + 50 i              25 + 50 j, j = 0 to 21
-VSS    147    49.632 + 50 i              50 + 50 j, j = 0 to 20
+VDD    176    24.632 + 50 i, i = 0 to 7  25 + 50 j, j = 0 to 21
+VSS    154    49.632 + 50 i, i = 0 to 6  25 + 50 j, j = 0 to 21
 =====  =====  =========================  =====================
 
 The engine must therefore be placed so that the chip's bumps fall on these

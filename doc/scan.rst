@@ -2,17 +2,21 @@
 Taupo-A2A scan chains
 =====================================
 
-Every flop of the engine is the kit's mux-scan flop SDFH and sits on one scan
-chain.
-The TAP's tdo flop, the only one that the RTL clocks on a falling edge, takes
-its clock through an inverter.
+Every flop of the engine but one is the kit's mux-scan flop SDFH and sits on
+one scan chain.
+The exception is the TAP's tdo flop, the only one that the RTL clocks on a
+falling edge, which stays a plain flop off the chains.
+Shift mode times scan_en from 2.5 ns after the rising edge, which is exactly
+that flop's sampling edge, so its SE pin could never meet setup (it missed by
+794 ps in run E9).
+Its D input is seen on tdo, so the logic in front of it is still observed.
 Each partition has six chains and the top has eight.
 A partition's chains run from engine pins through the partition and back to
 engine pins with no top flop on the way, so the tester sees 56 chains side by
 side: 8 of the top and 6 of each of the eight partitions.
 
 The chains are not in the RTL.
-The flow swaps every flop for its scan twin after the floorplan and stitches the
+The flow swaps each of the other flops for its scan twin after the floorplan and stitches the
 chains by location after a first placement, at both levels.
 The stitching step writes the order of each level's chains, and the chain
 tables at the end of this document are generated from that order and from the

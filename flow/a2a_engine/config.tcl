@@ -23,10 +23,24 @@ set strap_m5_width 0.12
 set strap_m5_pitch 10.8
 set strap_m7_width 0.544
 set strap_m7_pitch 10.8
+# M8 and M9 carry the bumps' current at up to 3.7 W/mm2 over the partitions,
+# and sign-off's drop at the partitions' pins was 8.4% with one 1.6 um M9 strap
+# a bump and M8 every 12.5 um (run E9). Each bump now lands on a group of M9
+# straps of its own rail, 20.8 um across, and M8 comes every 6.25 um a rail.
+# The straps keep under the 2 um width limit of M8 and M9. The grid builder
+# left out every other M9 strap of a group at 2.0 um spacing, and keeps them
+# all at 3.2 um.
 set strap_m8_width 1.6
-set strap_m8_pitch 12.5
+set strap_m8_pitch 6.25
 set strap_m9_width 1.6
+set strap_m9_group 5
+set strap_m9_group_pitch 4.8
 set bump_pitch 50.0
+# Points a bump feeds along each strap under it, from the bump's centre
+set bump_points_y {-8.0 0.0 8.0}
+# The west edge's end cells lay 7.3 um from the first VSS strap, whose drop
+# read 3.39% there in run E9, so a VSS strap on M5 and on M7 runs along the edge.
+set west_ground_offset 0.3
 
 # Scan
 set scan_chain_count 8

@@ -26,9 +26,12 @@ set summary [open $build/final_summary.rpt w]
 puts $summary "[llength [get_cells *]] instances"
 close $summary
 report_design_area >> $build/final_summary.rpt
-foreach corner {slow fast} {
-  report_checks -corner $corner -path_delay max -format end >> $build/final_summary.rpt
-  report_checks -corner $corner -path_delay min -format end >> $build/final_summary.rpt
+foreach scene $scenes {
+  set out [open $build/final_summary.rpt a]
+  puts $out "scene $scene"
+  close $out
+  report_checks -scenes $scene -path_delay max -format end >> $build/final_summary.rpt
+  report_checks -scenes $scene -path_delay min -format end >> $build/final_summary.rpt
 }
 report_tns >> $build/final_summary.rpt
 

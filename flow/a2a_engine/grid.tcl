@@ -32,9 +32,16 @@ foreach {layer width} [list M5 $strap_m5_width M7 $strap_m7_width] {
   add_pdn_stripe -grid top -layer $layer -width $width -nets VSS -number_of_straps 1 \
     -pitch $strap_m7_pitch -offset [expr {$core_width - $east_column + $east_ground_offset}]
 }
-# One M9 strap of each rail runs under every column of bumps
-add_pdn_stripe -grid top -layer M9 -width $strap_m9_width -spacing [expr {$bump_pitch / 2 - $strap_m9_width}] \
-  -pitch $bump_pitch -offset [expr {$bump_pitch / 2 - $strap_m9_width / 2}]
+foreach {layer width} [list M5 $strap_m5_width M7 $strap_m7_width] {
+  add_pdn_stripe -grid top -layer $layer -width $width -nets VSS -number_of_straps 1 \
+    -pitch $strap_m7_pitch -offset $west_ground_offset
+}
+# A group of M9 straps of each rail runs under every column of bumps
+set group_half [expr {($strap_m9_group - 1) / 2}]
+for {set member [expr {-$group_half}]} {$member <= $group_half} {incr member} {
+  add_pdn_stripe -grid top -layer M9 -width $strap_m9_width -spacing [expr {$bump_pitch / 2 - $strap_m9_width}] \
+    -pitch $bump_pitch -offset [expr {$bump_pitch / 2 - $strap_m9_width / 2 + $member * $strap_m9_group_pitch}]
+}
 
 # Cut pitches above M6 keep the via arrays inside the V6, V7 and V8 spacing rules
 add_pdn_connect -grid top -layers {M1 M2}
@@ -51,12 +58,14 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# Bumps as supply sources: one on every M9 strap each bump pitch, starting half
-# a pitch from the south edge for both rails, so that no partition is more than
-# half a pitch from a bump of either rail
+# Bumps as supply sources: every bump, half a pitch from the south edge and a
+# pitch apart, feeds each M9 strap under it at three points, so that no
+# partition is more than half a pitch from a bump of either rail
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set die_top [expr {double([[$block getDieArea] yMax]) / $dbu}]
+set die_right [expr {double([[$block getDieArea] xMax]) / $dbu}]
+set core_x [expr {double([[$block getCoreArea] xMin]) / $dbu}]
 foreach {net_name start volts} [list VDD [expr {$bump_pitch / 2}] 0.7 VSS [expr {$bump_pitch / 2}] 0.0] {
   set strap_x {}
   foreach swire [[$block findNet $net_name] getSWires] {
@@ -66,10 +75,19 @@ foreach {net_name start volts} [list VDD [expr {$bump_pitch / 2}] 0.7 VSS [expr 
       }
     }
   }
+  # A group at the east edge whose bump column lies off the die gets no bump.
+  set rail_shift [expr {$net_name eq "VSS" ? $bump_pitch / 2 : 0.0}]
+  set first_column [expr {$core_x + $bump_pitch / 2 - $strap_m9_width / 2 + $rail_shift}]
   set sources [open $build/$net_name.vsrc w]
   foreach x [lsort -real -unique $strap_x] {
+    set column [expr {$first_column + round(($x - $first_column) / $bump_pitch) * $bump_pitch}]
+    if {$column > $die_right} {
+      continue
+    }
     for {set y $start} {$y < $die_top} {set y [expr {$y + $bump_pitch}]} {
-      puts $sources [format "%.3f, %.3f, %.1f, %.2f" $x $y $strap_m9_width $volts]
+      foreach offset $bump_points_y {
+        puts $sources [format "%.3f, %.3f, %.1f, %.2f" $x [expr {$y + $offset}] $strap_m9_width $volts]
+      }
     }
   }
   close $sources

@@ -22,7 +22,7 @@ if {$overflow < $repair_overflow_limit} {
   with_scan_enable {
     repair_design
     repair_timing -setup
-    with_egress_hold_deferred {with_delay_cells {repair_timing -hold -hold_margin $hold_margin}}
+    with_egress_hold_deferred {with_test_hold_limited {with_delay_cells {repair_timing -hold -hold_margin $hold_margin}}}
   }
   detailed_placement
   global_route -end_incremental

@@ -21,6 +21,26 @@ foreach lib $fast_libs {
   read_liberty -corner fast $lib
 }
 read_liberty -corner fast $views/a2a_partition_fast.lib
+set corner_libs [dict create \
+  slow [concat $slow_libs $views/a2a_partition_slow.lib] \
+  fast [concat $fast_libs $views/a2a_partition_fast.lib]]
+
+# Modes
+# Sign-off times shift and capture as well as func, and the flow repaired
+# func alone: run E9 then missed hold by 63 ps in shift and capture, where the
+# 1687 network's synchronizers run on core_clk, and setup by 608 ps in
+# capture, where the TAP logic runs at the core period. Every step from the
+# clock tree on times the three modes at both corners together, so that each
+# repair sees them all. The BIST and TAP modes have func's clocks and case
+# analysis, so func stands for them.
+set timing_modes {func shift capture}
+set sdc_dir [file dirname $::env(ENGINE_SDC)]
+set scenes {}
+foreach mode $timing_modes {
+  foreach corner {slow fast} {
+    lappend scenes ${mode}_$corner
+  }
+}
 
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
@@ -54,11 +74,91 @@ proc with_delay_cells {script} {
 # extracted wires after detailed routing. This is no constraint: sign-off
 # and the route step time these holds.
 proc with_egress_hold_deferred {script} {
-  set outputs [get_ports {egress?_valid egress?_data* egress?_header* egress?_error}]
-  set_false_path -hold -to $outputs
+  foreach_mode {
+    set_false_path -hold -to [get_ports {egress?_valid egress?_data* egress?_header* egress?_error}]
+  }
   set failed [catch {uplevel 1 $script} message options]
-  unset_path_exceptions -hold -to $outputs
+  foreach_mode {
+    unset_path_exceptions -hold -to [get_ports {egress?_valid egress?_data* egress?_header* egress?_error}]
+  }
   return -options $options $message
+}
+
+# Test-mode hold
+# With hold repaired in all three modes, run E10 took 28,500 hold buffers
+# where run E9, repaired in func alone, took 21,200, and the hold buffers'
+# share of the top's cell area is already over its limit. A core_clk flop has
+# the same clock and data paths in every mode, so func stands for it. The
+# cfg_clk and tck flops take core_clk through their clock muxes in shift and
+# capture, and the synchronizers' first stages then see same-clock paths from
+# the core domain (sign-off missed hold there by 63 ps in run E9, and by 45 ps
+# at the register port's inputs in run E11). Around each hold repair, shift
+# and capture therefore keep the hold checks at those flops alone. This is no
+# constraint: sign-off times hold in every mode.
+proc with_test_hold_limited {script} {
+  set kept {}
+  foreach pin [all_registers -clock {cfg_clk tck} -data_pins] {
+    dict set kept [get_full_name $pin] 1
+  }
+  set endpoints {}
+  foreach pin [all_registers -data_pins] {
+    set name [get_full_name $pin]
+    if {![regexp {synchronizer\.stage\[0\][^/]*/D$} $name] && ![dict exists $kept $name]} {
+      lappend endpoints $pin
+    }
+  }
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == a2a_partition" *] -filter "direction == input"] {
+    if {![regexp {/core_clk$} [get_full_name $pin]]} {
+      lappend endpoints $pin
+    }
+  }
+  foreach mode {shift capture} {
+    set_mode $mode
+    set_false_path -hold -to $endpoints
+  }
+  set_mode func
+  set failed [catch {uplevel 1 $script} message options]
+  foreach mode {shift capture} {
+    set_mode $mode
+    unset_path_exceptions -hold -to $endpoints
+  }
+  set_mode func
+  return -options $options $message
+}
+
+# Runs a script in each mode in turn, and ends in func
+proc foreach_mode {script} {
+  foreach mode $::timing_modes {
+    set_mode $mode
+    uplevel 1 $script
+  }
+  set_mode func
+}
+
+# Port budgets
+# Sign-off counts a port budget from the mean arrival that it finds at one
+# corner, and the flow's constraints, with both corners loaded, from a
+# register up to 15 ps away, so in run E9 the top met its ingress budgets in
+# the flow and missed them by 15.2 ps at sign-off. The repair on extracted
+# wires times every link port against its budget plus this margin. At global
+# route the margin cost setup elsewhere (-108 ps in run E11, -59 ps without it
+# in trial run T3), so it waits for the routed repair. The egress ready inputs get more, since flat timing missed
+# setup from egress1_ready into partition 1 by 27.8 ps in run E9, where
+# the top met its own budget through the partition's timing view.
+set port_repair_margin 15
+set ready_repair_margin 40
+proc tighten_port_budgets {} {
+  foreach mode {func capture} {
+    set_mode $mode
+    set reference [at_mean_arrival core_clk]
+    set_input_delay -add_delay {*}$reference -max [expr {357 + $::port_repair_margin}] \
+      [get_ports {ingress?_valid ingress?_data* ingress?_header*}]
+    set_output_delay -add_delay {*}$reference -max [expr {357 + $::port_repair_margin}] [get_ports ingress?_credit]
+    set_output_delay -add_delay {*}$reference -max [expr {321 + $::port_repair_margin}] \
+      [get_ports {egress?_valid egress?_data* egress?_header* egress?_error}]
+    set_input_delay -add_delay {*}$reference -max [expr {321 + $::ready_repair_margin}] [get_ports egress?_ready]
+  }
+  set_mode func
 }
 
 # Scan enable
@@ -91,27 +191,42 @@ proc open_stage {name {tree_built 1}} {
   global build
   read_db $build/$name.odb
   set ::clock_tree_built $tree_built
-  read_sdc $::env(ENGINE_SDC)
+  foreach mode $::timing_modes {
+    read_sdc -mode $mode $::sdc_dir/$mode.sdc
+  }
+  foreach mode $::timing_modes {
+    foreach corner {slow fast} {
+      define_scene ${mode}_$corner -mode $mode -liberty [dict get $::corner_libs $corner]
+    }
+  }
   if {$tree_built} {
-    set_propagated_clock [all_clocks]
+    foreach_mode {set_propagated_clock [all_clocks]}
   }
   source $::rc_script
   set_wire_rc -clock -layer M5
   set_engine_dont_use
+  set_mode func
 }
 
 proc reread_constraints {} {
   set ::clock_tree_built 1
-  set_propagated_clock [all_clocks]
-  read_sdc $::env(ENGINE_SDC)
-  set_propagated_clock [all_clocks]
+  foreach mode $::timing_modes {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+    read_sdc -mode $mode $::sdc_dir/$mode.sdc
+    set_propagated_clock [all_clocks]
+  }
+  set_mode func
 }
 
 proc timing_report {file} {
   report_design_area > $file
-  foreach corner {slow fast} {
-    report_checks -corner $corner -path_delay max -format end >> $file
-    report_checks -corner $corner -path_delay min -format end >> $file
+  foreach scene $::scenes {
+    set out [open $file a]
+    puts $out "scene $scene"
+    close $out
+    report_checks -scenes $scene -path_delay max -format end >> $file
+    report_checks -scenes $scene -path_delay min -format end >> $file
   }
   report_tns >> $file
   report_clock_skew >> $file

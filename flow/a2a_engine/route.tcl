@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] late.tcl]
 open_stage 10_grt
+tighten_port_budgets
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set repair_violation_limit 1000
@@ -27,7 +28,7 @@ foreach line [split [read $drc] "\n"] {
 close $drc
 puts "router violations left: $violations"
 if {$violations < $repair_violation_limit && [info exists ::env(ROUTE_REPAIR_HOOK)]} {
-  with_scan_enable {with_delay_cells {source $::env(ROUTE_REPAIR_HOOK)}}
+  with_scan_enable {with_test_hold_limited {with_delay_cells {source $::env(ROUTE_REPAIR_HOOK)}}}
 }
 
 write_db $build/11_route.odb

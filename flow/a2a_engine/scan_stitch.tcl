@@ -61,25 +61,46 @@ set total [llength $flops]
 set main_root [lindex [lsort -stride 2 -index 1 -integer -decreasing $root_size] 0]
 puts "scan: $total flops, clock roots: $root_size"
 
-# A synchronizer's first stage takes D from a port or from another root. Its Q must
-# feed nothing but the second stage, so a chain never ends on it and no lockup latch
-# follows it.
+# A synchronizer's first stage is the first flop of an a2a_synchronizer, or a
+# flop that takes D straight from a port, or through buffers at most from a
+# flop of another root or from a partition's output, which runs on the main
+# clock. Its Q must feed nothing but the second stage, so a chain never ends
+# on it and no lockup latch follows it.
 proc is_first_stage {flop} {
+  global main_root
   lassign $flop inst x y root edge
+  if {[regexp {synchronizer\.stage\[0\]} [$inst getName]]} {
+    return 1
+  }
   set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      return 1
+  for {set hops 0} {$hops < 64 && $net ne "NULL"} {incr hops} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [expr {$hops == 0}]
+      }
     }
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [regexp {^SDF} [[[$iterm getInst] getMaster] getName]]} {
-      set driver_root [lindex [clock_root [[$iterm getInst] findITerm CLK] rise] 0]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [$driver getMaster]
+    if {[$master isBlock]} {
+      return [expr {$root ne $main_root}]
+    }
+    if {[regexp {^SDF} [$master getName]]} {
+      set driver_root [lindex [clock_root [$driver findITerm CLK] rise] 0]
       return [expr {$driver_root ne $root}]
     }
+    if {![regexp {^(BUF|HB)} [$master getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
   }
   return 0
 }
@@ -87,6 +108,8 @@ proc is_first_stage {flop} {
 # together behind the first flop of their chain, so that every chain starts and ends on
 # the main clock. Within a root rising-edge flops come first: a lockup latch is needed
 # only between rising-edge flops of different roots.
+set first_stages [llength [lsearch -all [lmap flop $flops {is_first_stage $flop}] 1]]
+puts "scan: $first_stages flops that take D from another root or a port"
 set minor_roots [lsort [lsearch -all -inline -not [dict keys $root_size] $main_root]]
 proc order_chain {flops} {
   global main_root minor_roots
@@ -198,6 +221,9 @@ for {set slice 0} {$slice < $chain_count} {incr slice} {
       lassign $previous previous_inst px py previous_root previous_edge
       set net [output_net $block $previous_inst]
       if {$previous_root ne $root && $previous_edge eq "rise" && $edge eq "rise"} {
+        if {[is_first_stage $previous]} {
+          error "scan: a lockup latch would follow the synchronizer stage [$previous_inst getName]"
+        }
         set latch [odb::dbInst_create $block $latch_master "scan_lockup_${index}_$latches"]
         [$latch findITerm CLK] connect [pin_net $block $previous_inst CLK]
         [$latch findITerm D] connect $net

@@ -33,7 +33,26 @@ proc replace_flop {block inst twin scan_enable} {
   }
 }
 
+# A flop clocked on a falling edge stays off the chains. Shift mode times
+# scan_en from 2.5 ns after the rising edge, which is that flop's own sampling
+# edge, so its SE pin missed setup by 281 to 794 ps however the scan_en tree
+# was built (runs E9 and E10). The only one is the TAP's tdo flop, the output
+# stage that IEEE 1149.1 asks for, whose D is also seen on tdo.
+proc falling_edge {inst} {
+  if {[regexp {^DFFL} [[$inst getMaster] getName]]} {
+    return 1
+  }
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^INV} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set swapped 0
+set unscanned {}
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {![regexp {^DFF([HL])QNx([0-9])_ASAP7_75t_(R|L|SL)$} $name -> edge size vt]} {
@@ -42,10 +61,14 @@ foreach inst [$block getInsts] {
     }
     continue
   }
+  if {[falling_edge $inst]} {
+    lappend unscanned [$inst getName]
+    continue
+  }
   set twin [$db findMaster SDF${edge}x${size}_ASAP7_75t_$vt]
   replace_flop $block $inst $twin $scan_enable
   incr swapped
 }
-puts "scan flops: $swapped"
+puts "scan flops: $swapped, left off the chains: $unscanned"
 
 write_db $build/6_scan_swap.odb
