@@ -204,3 +204,87 @@ wrote every view of both levels: Liberty at SS, TT and FF, the abstract LEF
 and the SDC of each mode (four at the partition, five at the top). The
 partition's abstract covers M1 to M6 from y = 0, against y = -0.023 um before
 run P4.
+
+
+Runs E10, E11, T3 and E13: every mode in the top's repairs
+-----------------------------------------------------------
+
+These runs were made on a new machine, where the flow of commit 257d665
+rebuilt the partition (P4's layout) and the top (680,338 instances, as in
+E9) exactly. The whole sign-off run S4 of E9 had shown four kinds of miss
+that the func-only repairs could not see, a lockup latch behind a
+synchronizer and an IR drop four times over the limit.
+
+Run E10 times func, shift and capture at both corners as six scenes in every
+step from the clock tree on, adds the port margins to the top's repairs, and
+rebuilds the grid (five M9 straps under each bump, fed at three points a
+strap, M8 every 6.25 um a rail, a VSS strap on the west edge). The repairs
+then closed capture's TAP logic and shift's synchronizer hold, but the TAP's
+tdo flop kept shift setup at -196 ps. That flop samples on the falling edge,
+exactly when shift mode lets scan_en arrive, so no repair of the scan_en
+tree can reach it. Its routed repair was judged by that end alone, undid its
+later rounds and ended with func setup at -80 ps. Hold buffers rose from
+21,200 (E9) to 28,500.
+
+Run E11 leaves the tdo flop off the chains and lets only the flops behind
+the clock muxes and the synchronizers' first stages keep their hold checks
+in shift and capture during hold repair. The top's stitching now finds
+synchronizer first stages by name and through buffers. Sign-off's crossings
+passes, and its slack reads:
+
+============================  ======================  ==========================================
+Mode, corner                  E9 (run S4)             E11
+============================  ======================  ==========================================
+func, SS setup                -15.2 ps (ingress)      -46.1 ps, spine link 4 into partition 0;
+                                                      404 ends, most of them ingress (-18 ps)
+func, FF hold                 met                     -0.9 ps (2 ends)
+shift, setup                  -794 ps (tdo SE)        met (+323 ps)
+shift and capture, hold       -63.3 ps (1687 sync.)   -45.0 ps at FF, reg_wdata into the
+                                                      register port (25 ends)
+capture, SS setup             -608 ps (TAP logic)     -46.1 ps, the func path above
+============================  ======================  ==========================================
+
+The register port's inputs time against core_clk in the test modes, and the
+hold repair of E11 had left them out. Sign-off's IR drop on E11's grid, with
+each partition drawing the 116.9 mW of its whole run S3, is 3.75% on VDD and
+3.98% on VSS at the centre of partition 5, from 8.39% and 10.85% in run S4.
+The drop at the west edge's end cells, 2.89% on VSS on E9's grid, is gone.
+
+The hold buffers stayed high: 29,764, 10.94% of the top's cell area (E9:
+20,720, 8.19%). Counted by the register that they feed, most of them sit in
+front of the ingress registers, up to ten a bit. The test modes are not the
+cause, since E11 already kept them out of hold repair outside the mux
+domains; with all six scenes loaded the hold repair at the clock tree leaves
+most ingress ends to global route, which then takes about 21,000.
+
+Trial run T3 (E11 without the port margin at global route) reached global
+route at -59 ps of setup where E11 read -108 ps, with the same hold buffer
+count, and was stopped in detailed routing to free memory. Run E13 takes
+T3's change and keeps the register port's inputs in the test modes' hold
+repair.
+
+Run E13 (commit 37f11cf) routed with no marker and no wiring fault, 690,374
+instances at 70.0%. Its repair on extracted wires ended at -18.0 ps of setup
+against budgets that carry the port margins, and +3.7 ps of hold. The
+project's checks on it:
+
+=========================  ==========================================================
+Check                      E13
+=========================  ==========================================================
+clock-tree-engine          pass: core_clk skew 28.6 ps SS, 30.9 ps FF; partitions
+                           -25.7 to -5.0 ps (SS) and -12.9 to +9.3 ps (FF)
+flat-timing-slow           setup -24.0 ps from the spine hub into partition 7 and
+                           -20.0 ps from spine link 7 into partition 0; egress_ready
+                           meets (+16.6 ps or more)
+flat-timing-fast           pass (hold +5.7 ps)
+cell-share                 hold buffers 10.94% of the top's cell area (29,735), SLVT 2.7%
+ir-summary                 pass: sums through the partitions 0.47% VDD, 0.57% VSS; the
+                           top's own cells 1.06% VDD, 1.15% VSS
+=========================  ==========================================================
+
+The flow's own final report, which now reads the written parasitics for six
+scenes, showed hold misses of up to 30.8 ps at the partitions' spine pins
+that flat timing at FF does not find (+5.7 ps). With several scenes, read_spef
+-corner evidently does not reach every scene as it did with two corners, so
+that report is not to be trusted until it is split by mode; sign-off and flat
+timing are the measures. The whole sign-off run of E13 is run S5.
