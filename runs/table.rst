@@ -39,13 +39,19 @@ T2   top        d856463-  GDS                   -2,884     -1,374    +5.1   --  
 E9   top        d856463   GDS                   +0.7       0         +1.1   --                0       680,338 instances, 69.9%          engine_routing.rst
 S3   partition  f13f719   whole sign-off        +6.3       0         +5.7   --                0       SIGNOFF PASS: 27 checks pass      signoff_partition_s3.txt
 S4   top        1a93cad   whole sign-off, part  -15.2      --        --     --                --      slack, crossings, ir miss         signoff_engine_s4_partial.txt
+E10  top        257d665+  GDS                   -80.2      -79.9     --     --                0       684,669 instances, 70%            engine_routing.rst
+E11  top        257d665+  GDS                   -46.1 (SO) -3.02     -0.9   --                0       689,717 instances, 29,764 hold    engine_routing.rst
+T3   top        257d665+  detailed route        -33.9      -7.6      +1.5   --                --      stopped in the routed repair      engine_routing.rst
+E13  top        37f11cf   GDS                   -24.0 (FT) -0.137    +5.7   --                0       690,374 instances, 70.0%          engine_routing.rst
 ===  =========  ========  ====================  =========  ========  =====  ================  ======  ================================  =============================
 
 A commit with a + means the working tree after that commit, and one with a -
 the working tree before it, with part of its changes (E7: without the east
 column's VSS straps, the deferred egress hold and the top's scan-enable
 repair; E8: without the scan-enable repair; T2: with it on every clock);
-P4's setup is sign-off's (SO), over every mode; the flow that
+P4's and E11's setup is sign-off's (SO), over every mode, and E13's is flat
+timing's (FT) at SS with its hold at FF; E10's and T3's are the flow's, and
+E10 to T3 are the working tree of the changes that commit 37f11cf holds; the flow that
 the G runs led to was committed as 54d1ad4, and E5's changes to the top's
 route steps with its record. S1 is the whole sign-off run of the P3 layout
 (runs/signoff.csv); its slack column is sign-off's, over every mode at both
@@ -63,4 +69,4 @@ a2a_partition_placed.png and a2a_engine_placed.png from the placed layouts of
 runs P2 and E6 (a2a_engine_placed_small.png from E3), a2a_partition_routed_small.png
 from the routed layout of run P4 (commit d856463, built by CI run C4's
 partition-flow step), and a2a_engine_routed_small.png from the routed layout
-of run E9, drawn by the top's picture script on final.def.
+of run E13 (commit 37f11cf), drawn by the top's picture script on final.def.

@@ -4,7 +4,7 @@ Taupo-A2A is the all-to-all transpose engine of one eight-rank group of a scale-
 
 ![Routed partition (run P4): input logic west of the macro row, drain and egress at the east end](runs/pictures/a2a_partition_routed_small.png)
 
-![Routed top (run E9): the strip with the parsers, spine taps and test logic on the west, the eight partitions stacked east of it](runs/pictures/a2a_engine_routed_small.png)
+![Routed top (run E13): the strip with the parsers, spine taps and test logic on the west, the eight partitions stacked east of it](runs/pictures/a2a_engine_routed_small.png)
 
 ## Status
 
