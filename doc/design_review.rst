@@ -479,13 +479,27 @@ design.
 Weaknesses found in the routed runs
 -----------------------------------
 
-These were found by reading the reports of runs C3 to E9 (runs/) and stand
+These were found by reading the reports of runs C3 to E13 (runs/) and stand
 open:
 
-- The flow repairs func mode only. Test-mode paths that func mode does not
-  time (same-clock hold between the core and tck domains when every clock
-  runs on core_clk, the tck logic at the core period in capture mode) are
-  left to sign-off, which misses them at the top.
+- Up to run E9 the flow repaired func mode only, and sign-off missed the
+  test-mode paths that func mode does not time. From run E10 the top's late
+  steps time shift and capture too, but the hold repair keeps test-mode
+  checks only at the flops behind the clock muxes and at the synchronizers'
+  first stages, on the argument that every core_clk flop has func's paths.
+  Sign-off's whole run, not the flow, checks that argument.
+- With all six scenes loaded the top's hold repair takes about 8,500 more
+  hold buffers than with func alone (29,735 in run E13 against 20,720 in E9),
+  most of them in front of the ingress registers; the cause is not found.
+- The top's own final report reads hold misses at the partitions' spine pins
+  that flat timing does not find (run E13), since it was set up for two
+  corners and now times six scenes; it is not a measure until it is split by
+  mode.
+- The TAP's tdo flop is not on a scan chain. Its D input is observed on tdo,
+  but no scan pattern loads it.
+- Sign-off's IR drop at the partitions (3.75% and 3.98% in run E11) is about
+  ten times the project's own figure at the same pins; the two models of the
+  partitions' current are not reconciled.
 - Timing on the partition's views and flat timing on both netlists disagree
   at the egress ports: on the views the routed top needed three delay cells
   of hold on each egress output, where flat timing shows that hold met with
@@ -497,4 +511,5 @@ open:
 - The port budgets in the partition's late repairs carry a fixed 15 ps margin
   for the difference between the flow's reference register and sign-off's;
   the difference was read off two runs, not bounded.
-- The top's hold buffers stay above the 7% share (8.19% in run E9).
+- The top's hold buffers stay above the 7% share (8.19% in run E9, 10.94% in
+  run E13).

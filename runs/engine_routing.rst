@@ -284,7 +284,8 @@ ir-summary                 pass: sums through the partitions 0.47% VDD, 0.57% VS
 
 The flow's own final report, which now reads the written parasitics for six
 scenes, showed hold misses of up to 30.8 ps at the partitions' spine pins
-that flat timing at FF does not find (+5.7 ps). With several scenes, read_spef
--corner evidently does not reach every scene as it did with two corners, so
-that report is not to be trusted until it is split by mode; sign-off and flat
-timing are the measures. The whole sign-off run of E13 is run S5.
+that flat timing at FF does not find (+5.7 ps). The report was written for
+two corners and reads one SPEF file a corner; how that file reaches six
+scenes was not checked, so the report is no measure until it is split by
+mode, and sign-off and flat timing are the measures. The whole sign-off run
+of E13 is run S5.
