@@ -379,8 +379,13 @@ check chains {
   set problems {}
   set lengths {}
   array set seen {}
+  set off_chains {}
   foreach line $lines {
     if {[string trim $line] eq ""} continue
+    if {[regexp {^off chains:\s*(.*)$} $line -> names]} {
+      set off_chains [lmap name $names {string map {\\ {}} $name}]
+      continue
+    }
     if {![regexp {^chain\s+(\d+):\s*(.*)$} $line -> chain members]} {
       error "unreadable line: [string range $line 0 40]"
     }
@@ -406,13 +411,23 @@ check chains {
     lappend lengths $flops
   }
 
-  # Full scan: every flop of this level is in a chain
+  # Full scan: every flop of this level is in a chain, but for the plain flops
+  # that the flow names as left off (a scan flop never is)
   set missed {}
+  set left_off {}
   foreach cell $cells {
     set master [[$cell getMaster] getName]
-    if {[regexp {^(SDF|DFF)} $master] && ![info exists seen([string map {\\ {}} [$cell getName]])]} {
-      lappend missed [$cell getName]
+    set name [string map {\\ {}} [$cell getName]]
+    if {[regexp {^(SDF|DFF)} $master] && ![info exists seen($name)]} {
+      if {[regexp {^DFF} $master] && [lsearch -exact $off_chains $name] >= 0} {
+        lappend left_off $name
+      } else {
+        lappend missed [$cell getName]
+      }
     }
+  }
+  if {[llength $left_off]} {
+    puts "note: [llength $left_off] flops left off the chains by the flow: $left_off"
   }
   if {[llength $missed]} {
     lappend problems "[llength $missed] flops in no chain: [first_names $missed]"

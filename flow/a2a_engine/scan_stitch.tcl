@@ -253,6 +253,15 @@ for {set slice 0} {$slice < $chain_count} {incr slice} {
   puts $report "chain $index: [lmap flop $chain {[lindex $flop 0] getName}]"
   puts "scan: chain $index has [llength $chain] flops"
 }
+# Flops that the swap step left plain are named, so that the chain checks
+# can tell them from flops that stitching lost
+set off_chains {}
+foreach inst [$block getInsts] {
+  if {[regexp {^DFF} [[$inst getMaster] getName]]} {
+    lappend off_chains [$inst getName]
+  }
+}
+puts $report "off chains: $off_chains"
 close $report
 puts "scan: $latches lockup latches"
 

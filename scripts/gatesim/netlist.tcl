@@ -116,10 +116,16 @@ proc net_text {net} {
 }
 
 # Chains file: one line "chain N: FLOP FLOP ..." per chain, names as a Tcl list
+# The flops named on the line "off chains:" are kept in ::off_chains.
 proc read_chains {path} {
   set chains [dict create]
+  set ::off_chains {}
   set channel [open $path r]
   while {[gets $channel line] >= 0} {
+    if {[regexp {^off chains: (.*)$} $line -> names]} {
+      set ::off_chains [lmap name $names {string map {\\ ""} $name}]
+      continue
+    }
     if {![regexp {^chain (\d+): (.*)$} $line -> index flops]} {
       continue
     }

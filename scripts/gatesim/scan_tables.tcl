@@ -46,6 +46,9 @@ proc check_chains {netlist_path chains_path} {
   set missing 0
   foreach instance [array names cell] {
     if {[regexp {^S?DF} $cell($instance)] && ![dict exists $seen $instance]} {
+      if {[regexp {^DF} $cell($instance)] && [lsearch -exact $::off_chains $instance] >= 0} {
+        continue
+      }
       incr missing
       if {$missing <= 10} {
         lappend errors "$instance ($cell($instance)) is on no chain"

@@ -105,7 +105,7 @@ ir-bad-input: $(IR_BUILD)/a2a_partition.sum $(IR_BUILD)/a2a_engine.rpt
 	  cat $(IR_BUILD)/bad_input/summary.txt; echo "the IR check passed a partition at ten times its power"; exit 1; \
 	fi
 	@grep -q "^VDD  a2a_partition .*over its share" $(IR_BUILD)/bad_input/summary.txt \
-	  && grep -q "^IR FAIL: VDD through u_partition[0-9]* .* over " $(IR_BUILD)/bad_input/summary.txt \
+	  && grep -q "^IR FAIL: VDD a2a_partition .* over its .* share" $(IR_BUILD)/bad_input/summary.txt \
 	  || { cat $(IR_BUILD)/bad_input/summary.txt; echo "the IR check failed on the bad input for another reason"; exit 1; }
 	@cat $(IR_BUILD)/bad_input/summary.txt
 	@echo "the IR check failed on the bad input, as it must"

@@ -55,10 +55,13 @@ def pct(millivolts):
     return 100.0 * millivolts / (1e3 * supply)
 
 
+# A level over its share of the limit fails, since the specification shares
+# the limit out between the levels.
 def line(rail, level, millivolts, limit, note, judge_share=False):
     limit_text = f"{limit:9.2f}" if limit is not None else f"{'':9}"
     if judge_share and limit is not None and pct(millivolts) > limit:
         note += ", over its share"
+        failures.append(f"{rail} {level} drops {millivolts:.3f} mV ({pct(millivolts):.3f} %), over its {limit} % share")
     print(f"{rail:4} {level:14} {millivolts:8.3f} {pct(millivolts):8.3f} {limit_text}  {note}")
 
 
