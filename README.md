@@ -8,43 +8,43 @@ Taupo-A2A is the all-to-all transpose engine of one eight-rank group of a scale-
 
 ## Status
 
-Both levels are taken from the RTL through scan, clock trees, routing, fill, extraction and GDS at full size by `make signoff`, and both route with no router marker. **The partition is signed off**: its whole sign-off run S3 on layout P4 ends in SIGNOFF PASS (27 checks, `runs/signoff_partition_s3.txt`, figures in `runs/signoff.csv`). The top is not signed off: it meets func-mode timing in the flow's final report and passes sign-off's placement, macro, grid and routing checks, but sign-off's slack misses in func mode at the ingress pins (15.2 ps) and in the test modes, its crossing check fails on one scan hop, and its sign-off IR drop check misses. The RTL is frozen at commit 5a464c2, with one later change to a simulation-only assertion for a failing test (commit eb1d784; `runs/rtl_freeze.rst`). CI (`make test`) passes on commit 72641c7 (run C4, 81 minutes, `runs/ci_checks.rst`); later commits change no flow step.
+Both levels are taken from the RTL through scan, clock trees, routing, fill, extraction and GDS at full size by `make signoff`, and both route with no router marker. **The partition is signed off**: its whole sign-off run S3 on layout P4 ends in SIGNOFF PASS (27 checks, `runs/signoff_partition_s3.txt`, figures in `runs/signoff.csv`); the partition's flow has not changed since, and it rebuilds P4 exactly. **The top is not signed off.** Its layout E13 (commit 37f11cf) is repaired in func, shift and capture modes together; its whole sign-off run S5 passes every hold check in every mode and misses setup by 11.6 ps in func mode and by 20.0 ps in capture mode, and its sign-off IR drop is 3.75% and 3.98% against 2% (measured on E11, whose grid is E13's). The RTL is frozen at commit 5a464c2, with one later change to a simulation-only assertion for a failing test (commit eb1d784; `runs/rtl_freeze.rst`).
 
-Each figure below names its run in `runs/table.rst`: P4 is the routed partition and E9 the routed top, both on the flow of commit d856463; S3 is the partition's whole sign-off run; C4 is the CI run; E7 and E8 are the top's runs just before E9.
+Each figure below names its run in `runs/table.rst`: P4 is the routed partition (commit d856463's flow), E13 the routed top (commit 37f11cf), E11 the run before it with the same grid, S3 the partition's whole sign-off run and S5 the top's, C4 and C5 the CI runs.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Drain throughput, destination-rotating workload | at least 2.865 Tb/s | 2.8683 Tb/s | sign-off bench, runs S3 and C4 |
-| Ingress pin to beat written, no contention | at most 9 cycles | 8 far, 7 near | `make latency`, run C4 |
-| Egress pop to beat at the east pin | at most 7 cycles | 5 | `make latency`, run C4 |
+| Drain throughput, destination-rotating workload | at least 2.865 Tb/s | 2.8683 Tb/s | sign-off bench, runs S3 and S5 |
+| Ingress pin to beat written, no contention | at most 9 cycles | 8 far, 7 near | `make latency`, runs C4 and C5 |
+| Egress pop to beat at the east pin | at most 7 cycles | 5 | `make latency`, runs C4 and C5 |
 | Partition sign-off, every check | SIGNOFF PASS | **PASS**: 27 checks, slack 72 of 72 items (setup +6.3 ps, hold +5.7 ps over every mode at SS, TT and FF), electrical, routing, DRC, LVS, IR, clocks, sdc, constrained, exceptions, gatesim, mutants | run S3 |
 | Partition utilization | 63% | 60.3% at placement, 61% after routing (outline 280.8 x 125 um, see DR-30) | run P4 |
 | Partition clock tree | balanced, SRAMs early | skew 37.8 ps SS / 27.4 ps FF; SRAM clock 64.6 to 80.7 ps ahead at SS | `make clock-tree-partition`, run P4 |
-| Top routing | clean | 0 router markers, 0 wiring faults; sign-off routing 6 of 6 (788 markers in C3) | runs E9, C4 |
-| Top, func mode (flow's final report) | met | met: setup +0.7 ps, hold +1.1 ps at the repair's last round | run E9 |
-| Top, every mode (sign-off slack) | met | missed: func setup -15.2 ps at ingress2_data[255] (965 endpoints); shift setup -794 ps scan_en into the TAP's tdo flop, hold -63.3 ps into the 1687 synchronizers; capture setup -608 ps in the tck logic | run E9 (C4's layout step) |
-| Top clock tree, partitions aligned (DR-11) | within 30 ps | -19.9 to +3.6 ps at SS, -12.9 to +4.3 at FF; core_clk skew 31.3 ps SS | `make clock-tree-engine`, run E9 |
-| Flat timing across the hierarchy, SS and FF | met | FF met; SS setup -27.8 ps from egress1_ready into partition 1, missed | `make flat-timing-slow`, `-fast`, runs E9, C4 |
-| Scan chains, shift through every chain on the netlists | pass | all 56 chains (6 per partition, 8 at the top) | `make gatesim-scan-engine`, run C4 |
-| Routed netlists equal to the RTL | proved | proved at both levels by the equivalence checker; sign-off equiv and rtl pass at both levels | run C4, S3 |
+| Top routing | clean | 0 router markers, 0 wiring faults | run E13 |
+| Top, every mode (sign-off slack) | met | hold met in every mode and corner; setup -11.6 ps in func, bist and tap (44 ends, mostly ingress registers within 7.3 ps), -20.0 ps in capture (88 ends, reg_req, tms and tdi into the cfg_clk and tck flops); shift met; 86 of 90 items pass | run S5 |
+| Top clock tree, partitions aligned (DR-11) | within 30 ps | -25.7 to -5.0 ps at SS, -12.9 to +9.3 ps at FF; core_clk skew 28.6 ps SS | `make clock-tree-engine`, run E13 |
+| Flat timing across the hierarchy, SS and FF | met | FF met (hold +5.7 ps); SS setup -24.0 ps on the spine's long wires to partitions 7 and 0, missed | `make flat-timing-slow`, `-fast`, run E13 |
+| Scan chains, shift through every chain on the netlists | pass | all 56 chains (6 per partition, 8 at the top); the TAP's tdo flop is left off the chains (`doc/scan.rst`) | `make gatesim-scan-engine`, run E13 |
+| Routed netlists equal to the RTL | proved | proved at both levels by the equivalence checker; sign-off equiv and rtl pass at both levels | runs S3, S5 |
 | Mutants caught (sign-off) | 26 of 30, 14 of 20 in control | top's draw 27 of 30 and 19 of 20; partition's draw passes | runs C4, S3 |
-| Coverage of lines and branches | 90% | 99.7% lines, 97.3% branches (top with the partitions); the partition passes | runs C4, S3 |
-| SLVT share | at most 25% of cells | partition 4.1%, top 2.7% | `make cell-share`, runs P4 and E9 |
-| Hold buffers | under 7% of cell area | partition 1.52%; top 8.19% (20,720 buffers), missed | `make cell-share`, runs P4 and E9 |
-| Static IR drop at 1.25 times load, summed over the levels | at most 3% per rail | sums through the partitions 1.25% VDD, 1.89% VSS; the top's own cells 1.90% VDD and 3.39% VSS at the west edge, missed | `make ir-summary`, runs P4 and E9 |
-| BIST over all 96 macros from the TAP on the final netlist | passes | passes | `make gatesim-bist`, run C4 |
-| No control output unknown after reset (four states) | none | passes on the RTL and on the routed netlists (27 control outputs) | `make gatesim-reset-x-rtl`, `make gatesim-reset-x`, run C4 |
+| Coverage of lines and branches | 90% | 99.7% lines, 97.3% branches (top with the partitions); the partition passes | runs C4, S3, S5 |
+| SLVT share | at most 25% of cells | partition 4.1%, top 2.7% | `make cell-share`, runs P4 and E13 |
+| Hold buffers | under 7% of cell area | partition 1.52%; top 10.94% (29,735 buffers), missed | `make cell-share`, runs P4 and E13 |
+| Static IR drop at 1.25 times load, by level and summed | 1% partition, 2% top, 3% summed | own check: partition 0.26% VDD, 0.23% VSS; top's grid at the partitions' pins 0.21% and 0.34%; sums 0.47% and 0.57%. Sign-off's ir at the top: 3.75% VDD and 3.98% VSS at the partitions' centres, missed | `make ir-summary` on E13; sign-off ir on E11 |
+| BIST over all 96 macros from the TAP on the final netlist | passes | passes | `make gatesim-bist`, run C5 |
+| No control output unknown after reset (four states) | none | passes on the RTL and on the routed netlists (27 control outputs) | `make gatesim-reset-x-rtl`, `make gatesim-reset-x`, run C5 |
 
-Closed: the function at RTL, both latencies, the partition (whole sign-off run S3 passes), the top's routed layout (no router marker, sign-off placement, macros, grid and routing pass, func-mode timing met in the flow's report, equivalence), both clock trees with the partitions aligned, scan shift, BIST and the reset check on the routed netlists, CI through routing at both levels, RTL freeze.
+Closed: the function at RTL, both latencies, the partition (whole sign-off run S3 passes), the top's routed layout (no router marker, hold met in every mode, shift mode met, sign-off's crossings, placement, macros, grid and routing pass, equivalence), both clock trees with the partitions aligned, scan shift, BIST and the reset check on the routed netlists, CI through routing at both levels, RTL freeze.
 
 Open, and listed with figures in `signoff/pending`, `doc/design_review.rst` and `runs/`:
 
-- The top's sign-off slack (`a2a_engine:slack`): func mode at the ingress pins by 15.2 ps, since the top's late repairs do not carry the 15 ps budget margin that the partition's do; the test modes, since the flow repairs func mode only (same-clock hold into the 1687 synchronizers, the tck logic at the core period in capture mode, scan_en into the TAP's tdo flop, which the top's scan-enable repair leaves out with the other tck flops).
-- The top's crossing check (`a2a_engine:crossings`): scan chain 7 leaves a synchronizer's first stage into a lockup latch; the top's stitching must skip those stages.
-- Flat timing at SS (`flat-timing-slow`): the egress_ready budget at the partition pin leaves the top's buffer and wire 80 ps, and flat timing reads 27.8 ps more.
-- The top's hold-buffer share (8.19%, `cell-share`) and the VSS drop of the top's west-edge cells (3.39%, `ir-summary`).
-- The top's whole sign-off run S4 on E9 did not end in this session (the first attempt was stopped by the machine for memory with CI and the partition's run beside it; the second was stopped with the session after 70 minutes). Of the checks that ended, lock, size, structure, design, rtl, placement, equiv, bench, coverage, grid, gatesim, power, macros, parasitics, electrical, corners and lvs pass; slack and crossings are open as listed; ir fails: static drop 8.39% VDD and 10.85% VSS inside the partitions against 2% (`a2a_engine:ir`), where the project's own sum reads under 2%, so the two models of the partitions' current differ (`runs/signoff_engine_s4_partial.txt`). Drc, sdc, constrained, exceptions, clocks and mutants of the top were not reached; the top's placement, macros, grid and routing checks pass in CI run C4.
+- The top's sign-off setup (`a2a_engine:slack`): -11.6 ps in func mode on the spine's pop return from partition 7 and at ingress registers, -20.0 ps in capture mode on the TAP and register-port inputs. The repair on extracted wires stopped 18 ps short; the last misses call for a scripted ECO on the routed database, which is not written yet.
+- Flat timing at SS (`flat-timing-slow`): -24.0 ps on the spine's long wires to the stack's ends.
+- The top's hold-buffer share (10.94%, `cell-share`), up from 8.19% in run E9 since the repairs time three modes.
+- The top's sign-off IR drop (`a2a_engine:ir`): 3.75% and 3.98% against 2% at the partitions' centres, with each partition at the 116.9 mW of its run S3, after the bump groups on M9 took it from 8.39% and 10.85%; the project's own check reads a tenth of that at the same pins, and the cause of the difference is not found.
+- The TAP's tdo flop is not scanned, since shift mode's scan_en budget ends at its falling sampling edge (`doc/scan.rst`); the plan asks for every flop on a chain.
 - Lockup latches at the top only between clock roots (DR-33).
+- The locked limits give tck no clock entry in func mode although the plan's mode table runs tck in func; the unlocked configuration adds it. This is listed as a limit that misstates the plan.
 
 ## Building and testing
 
