@@ -139,3 +139,46 @@ The function steps again on commit 2e0fc48, which holds the assertion change:
 function-partition passed in 140 s, function-engine (lock, design, bench,
 mutants, coverage) in 944 s, and gatesim-reset-x-rtl in 1 s, each as
 ``make test-STEP`` on a fresh clone with an empty HOME.
+
+
+Run C5: the flow with every mode in the top's repairs
+-----------------------------------------------------
+
+Run C5 is ``make test`` through ``.ci/run`` on a fresh clone of commit 022eba6
+(the flow of commit 37f11cf with its records), with an empty HOME, on a new
+machine and beside the top's whole sign-off run S5 and a partial run S6. The
+top it built has 690,374 instances, as run E13 has, so C5's layout is E13's.
+
+Of the 29 steps that had ended when this record was written, 23 passed, 2
+failed as signoff/pending lists them (flat-timing-slow, cell-share) and 4
+failed unlisted. The top's layout step (sign-off's placement, macros, grid,
+routing and slack checks) and its early step had not ended; they are
+recorded below if they end in this session.
+
+=====================  ======  ========  ============================================================
+Step                   Result  Time (s)  What it showed
+=====================  ======  ========  ============================================================
+partition-flow         pass    585       the partition to GDS (run P4's layout)
+engine-flow            pass    3361      the top to GDS (run E13's layout), with six scenes
+layout-partition       pass    1135      placement, macros, grid, routing and slack pass
+function-engine        pass    1334      lock, design, bench (2.8683 Tb/s), mutants, coverage
+floorplan-engine       FAIL    29        "1 flops in no chain": the tdo flop, left off on purpose
+gatesim-scan-engine    FAIL    10        the same flop "on no chain", before the simulation
+gatesim-bad-input      FAIL    37        the same stop in the cut-chain case, not the fault it seeds
+ir-bad-input           FAIL    47        a partition at ten times its power read 2.83% summed, under
+                                         3%, so the check passed it
+ir-summary             pass    118       was listed before; its row had been removed
+flat-timing-slow       listed  45        setup -24.0 ps on the spine to partitions 7 and 0
+cell-share             listed  2         the top's hold buffers 10.94%
+=====================  ======  ========  ============================================================
+
+The chain checks assumed every flop scanned. Commit 931bff2 has the top's
+stitching name the flops that the swap step left plain on an "off chains"
+line of the chains file, and both checks accept those and no other. The IR
+summary now fails a level over its share of the limit (1.0% in a partition,
+2.0% in the top's grid, as the specification shares it out); the bad input's
+partition reads 2.62% against its 1.0%. The four steps were run again, by
+hand, on E13's build with the line that the new stitching step writes
+(appended to a copy of the chains file, since the layout is unchanged): all
+four pass, the unchanged file still fails the floorplan check as above, and
+the bad inputs fail as they must. CI has not been run on commit 931bff2.

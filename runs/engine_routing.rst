@@ -289,3 +289,28 @@ two corners and reads one SPEF file a corner; how that file reaches six
 scenes was not checked, so the report is no measure until it is split by
 mode, and sign-off and flat timing are the measures. The whole sign-off run
 of E13 is run S5.
+
+Whole run S5 of E13 was started with CI run C5 beside it. The kernel stopped
+it for memory 77 minutes in, when its own process had grown to 20 GB, after
+lock, size, structure, design, placement, equiv, rtl, bench, coverage,
+gatesim, crossings, power, grid, macros, parasitics, electrical, slack and
+corners (runs/signoff_engine_s5_partial.txt). All of those pass but slack,
+which passes 86 of 90 items: every hold check in every mode and corner, and
+every setup check but func, bist and tap at SS (-11.6 ps, 44 ends, 87.7 ps in
+all) and capture at SS (-20.0 ps, 88 ends). Routing, ir, drc, lvs, clocks,
+sdc, constrained, exceptions, mutants and the record were not reached. Run
+S6 takes clocks, lvs, mutants, exceptions, sdc and constrained alone; ir and
+drc, the two longest checks (ir alone took 72 minutes on E11), did not fit
+in the session after the stop. Sign-off's ir on E11 stands for E13's grid,
+which is the same.
+
+==============================  ==========================  ===================
+Item                            E9 (run S4)                 E13 (run S5)
+==============================  ==========================  ===================
+func setup, SS                  -15.2 ps                    -11.6 ps
+shift setup                     -794 ps                     met
+capture setup, SS               -608 ps                     -20.0 ps
+hold, every mode                -63.3 ps                    met
+crossings                       open (lockup latch)         pass
+ir (bumps as sources)           8.39% VDD, 10.85% VSS       3.75%, 3.98% (E11)
+==============================  ==========================  ===================
