@@ -151,9 +151,10 @@ top it built has 690,374 instances, as run E13 has, so C5's layout is E13's.
 
 Of the 29 steps that had ended when this record was written, 23 passed, 2
 failed as signoff/pending lists them (flat-timing-slow, cell-share) and 4
-failed unlisted. The top's layout step (sign-off's placement, macros, grid,
-routing and slack checks) and its early step had not ended; they are
-recorded below if they end in this session.
+failed unlisted. The top's layout step then passed in 5,416 s: sign-off's
+placement, macros, grid and routing (6 of 6, 5,405 s) pass on the layout
+that is E13's, and slack is open as listed (86 of 90 items, as in run S5).
+The top's early step had not ended when this session stopped.
 
 =====================  ======  ========  ============================================================
 Step                   Result  Time (s)  What it showed

@@ -299,7 +299,10 @@ which passes 86 of 90 items: every hold check in every mode and corner, and
 every setup check but func, bist and tap at SS (-11.6 ps, 44 ends, 87.7 ps in
 all) and capture at SS (-20.0 ps, 88 ends). Routing, ir, drc, lvs, clocks,
 sdc, constrained, exceptions, mutants and the record were not reached. Run
-S6 takes clocks, lvs, mutants, exceptions, sdc and constrained alone; ir and
+S6 takes clocks, lvs, mutants, exceptions, sdc and constrained alone; its lvs
+passed (7 of 7) and the rest had not ended when the session stopped. CI run
+C5's layout step passed sign-off's routing check (6 of 6) on the same
+layout. Ir and
 drc, the two longest checks (ir alone took 72 minutes on E11), did not fit
 in the session after the stop. Sign-off's ir on E11 stands for E13's grid,
 which is the same.

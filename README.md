@@ -8,7 +8,7 @@ Taupo-A2A is the all-to-all transpose engine of one eight-rank group of a scale-
 
 ## Status
 
-Both levels are taken from the RTL through scan, clock trees, routing, fill, extraction and GDS at full size by `make signoff`, and both route with no router marker. **The partition is signed off**: its whole sign-off run S3 on layout P4 ends in SIGNOFF PASS (27 checks, `runs/signoff_partition_s3.txt`, figures in `runs/signoff.csv`); the partition's flow has not changed since, and it rebuilds P4 exactly. **The top is not signed off.** Its layout E13 (commit 37f11cf) is repaired in func, shift and capture modes together; its whole sign-off run S5 passes every hold check in every mode and misses setup by 11.6 ps in func mode and by 20.0 ps in capture mode, and its sign-off IR drop is 3.75% and 3.98% against 2% (measured on E11, whose grid is E13's). Run S5 was stopped by the kernel for memory after 18 of its checks (`runs/signoff_engine_s5_partial.txt`), so the top's routing, ir, drc, lvs, clocks, sdc, constrained, exceptions and record checks have not been run on E13 in a whole run, and `runs/signoff.csv` holds no top figures. CI run C5 on commit 022eba6 rebuilt E13 and passed 23 steps with 2 listed; it failed 4 steps on the unscanned tdo flop and a bad input that the stronger grid no longer made bad, which commit 931bff2 mends and which were run again by hand and pass; CI has not been run on 931bff2 (`runs/ci_checks.rst`). The RTL is frozen at commit 5a464c2, with one later change to a simulation-only assertion for a failing test (commit eb1d784; `runs/rtl_freeze.rst`).
+Both levels are taken from the RTL through scan, clock trees, routing, fill, extraction and GDS at full size by `make signoff`, and both route with no router marker. **The partition is signed off**: its whole sign-off run S3 on layout P4 ends in SIGNOFF PASS (27 checks, `runs/signoff_partition_s3.txt`, figures in `runs/signoff.csv`); the partition's flow has not changed since, and it rebuilds P4 exactly. **The top is not signed off.** Its layout E13 (commit 37f11cf) is repaired in func, shift and capture modes together; its whole sign-off run S5 passes every hold check in every mode and misses setup by 11.6 ps in func mode and by 20.0 ps in capture mode, and its sign-off IR drop is 3.75% and 3.98% against 2% (measured on E11, whose grid is E13's). Run S5 was stopped by the kernel for memory after 18 of its checks (`runs/signoff_engine_s5_partial.txt`), and `runs/signoff.csv` holds no top figures. Of the rest, routing passes on E13's layout in CI run C5 and lvs in the partial run S6; ir, drc, clocks, sdc, constrained and exceptions have not ended on E13. CI run C5 on commit 022eba6 rebuilt E13 and passed 23 steps with 2 listed; it failed 4 steps on the unscanned tdo flop and a bad input that the stronger grid no longer made bad, which commit 931bff2 mends and which were run again by hand and pass; CI has not been run on 931bff2 (`runs/ci_checks.rst`). The RTL is frozen at commit 5a464c2, with one later change to a simulation-only assertion for a failing test (commit eb1d784; `runs/rtl_freeze.rst`).
 
 Each figure below names its run in `runs/table.rst`: P4 is the routed partition (commit d856463's flow), E13 the routed top (commit 37f11cf), E11 the run before it with the same grid, S3 the partition's whole sign-off run and S5 the top's, C4 and C5 the CI runs.
 
@@ -20,7 +20,7 @@ Each figure below names its run in `runs/table.rst`: P4 is the routed partition 
 | Partition sign-off, every check | SIGNOFF PASS | **PASS**: 27 checks, slack 72 of 72 items (setup +6.3 ps, hold +5.7 ps over every mode at SS, TT and FF), electrical, routing, DRC, LVS, IR, clocks, sdc, constrained, exceptions, gatesim, mutants | run S3 |
 | Partition utilization | 63% | 60.3% at placement, 61% after routing (outline 280.8 x 125 um, see DR-30) | run P4 |
 | Partition clock tree | balanced, SRAMs early | skew 37.8 ps SS / 27.4 ps FF; SRAM clock 64.6 to 80.7 ps ahead at SS | `make clock-tree-partition`, run P4 |
-| Top routing | clean | 0 router markers, 0 wiring faults in the flow; sign-off's routing check passed on E9 (C4) and was not reached on E13 | run E13 |
+| Top routing | clean | 0 router markers, 0 wiring faults; sign-off routing 6 of 6, lvs 7 of 7 | runs E13, C5, S6 |
 | Top, every mode (sign-off slack) | met | hold met in every mode and corner; setup -11.6 ps in func, bist and tap (44 ends, mostly ingress registers within 7.3 ps), -20.0 ps in capture (88 ends, reg_req, tms and tdi into the cfg_clk and tck flops); shift met; 86 of 90 items pass | run S5 |
 | Top clock tree, partitions aligned (DR-11) | within 30 ps | -25.7 to -5.0 ps at SS, -12.9 to +9.3 ps at FF; core_clk skew 28.6 ps SS | `make clock-tree-engine`, run E13 |
 | Flat timing across the hierarchy, SS and FF | met | FF met (hold +5.7 ps); SS setup -24.0 ps on the spine's long wires to partitions 7 and 0, missed | `make flat-timing-slow`, `-fast`, run E13 |
@@ -42,7 +42,7 @@ Open, and listed with figures in `signoff/pending`, `doc/design_review.rst` and 
 - Flat timing at SS (`flat-timing-slow`): -24.0 ps on the spine's long wires to the stack's ends.
 - The top's hold-buffer share (10.94%, `cell-share`), up from 8.19% in run E9 since the repairs time three modes.
 - The top's sign-off IR drop (`a2a_engine:ir`): 3.75% and 3.98% against 2% at the partitions' centres, with each partition at the 116.9 mW of its run S3, after the bump groups on M9 took it from 8.39% and 10.85%; the project's own check reads a tenth of that at the same pins, and the cause of the difference is not found.
-- The top's whole sign-off run on E13 did not end (S5, stopped for memory with CI beside it): routing, ir, drc, lvs, clocks, sdc, constrained and exceptions are still to run on E13, alone on the machine (ir takes over an hour, and drc is the longest check at the top).
+- The top's whole sign-off run on E13 did not end (S5, stopped for memory with CI beside it): ir, drc, clocks, sdc, constrained and exceptions are still to run on E13, in a whole run alone on the machine (ir takes over an hour, and drc is the longest check at the top).
 - The TAP's tdo flop is not scanned, since shift mode's scan_en budget ends at its falling sampling edge (`doc/scan.rst`); the plan asks for every flop on a chain.
 - Lockup latches at the top only between clock roots (DR-33).
 - The locked limits give tck no clock entry in func mode although the plan's mode table runs tck in func; the unlocked configuration adds it. This is listed as a limit that misstates the plan.
