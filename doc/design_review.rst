@@ -459,6 +459,17 @@ partition always lands in entry 0), and a slot never marked complete (it
 matters only when a 7-bit ID repeats 128 collectives late, a partner fault
 that the sequence check cannot see).
 
+The top's whole sign-off run S7 (run E13) drew a fourth survivor, 98:
+'released[head_slot]' inverted in an input buffer's lose_slot, which then
+drops a resolved head whenever its slot is not released. By reasoning, not
+proof: the head then looks its slot up again in the next cycle and gets the
+same one, so legal traffic loses at most a cycle where a head waits for its
+bank, and the drain rate, which the workload test holds to the
+specification's figure, is set by the egress link and not by the writes; the
+case that the logic exists for, a slot released while a head holds it, was
+not reached. No test kills it yet: one that counts the lookups of each head,
+or times the writes under bank contention, is owed.
+
 The partition's own draw caught 25 of 30 in its whole sign-off run S1 (26
 are needed). Its survivors showed what the bench did not look at, and the
 bench now has a test for each: a check of the bank that each column lands in
@@ -513,3 +524,13 @@ open:
   the difference was read off two runs, not bounded.
 - The top's hold buffers stay above the 7% share (8.19% in run E9, 10.94% in
   run E13).
+- Capture mode gives the register port's and the TAP's inputs (reg_*, tms,
+  tdi) the ingress budget of 357 ps, but placement, which times func mode
+  alone, put their flops 150 to 290 um from the pins (run E13), and sign-off
+  missed setup there by 20.0 ps. A placement region for that logic at the
+  strip's south end (trial runs E14 and E15) either broke the route under
+  partition 0's corner or made the top worse elsewhere (-36.1 ps into
+  partition 4); the placement steps still time func mode alone.
+- Whole sign-off at the top samples 872 drc windows, which took about 8.6
+  hours at -j 4 (run S7); the top's sign-off needs the whole machine for
+  hours, and a run beside another is stopped for memory (run S5).

@@ -317,3 +317,86 @@ hold, every mode                -63.3 ps                    met
 crossings                       open (lockup latch)         pass
 ir (bumps as sources)           8.39% VDD, 10.85% VSS       3.75%, 3.98% (E11)
 ==============================  ==========================  ===================
+
+Runs of this session on E13's layout
+------------------------------------
+
+Trial run T4 (on E13's routed database, flow of commit e57a7ab) tried an
+ECO step of further repair rounds on extracted wires: six rounds and the
+extra ones, 5 ps of setup margin, the route step's hold margin, as a stage
+between detailed routing and fill. Its first round was kept at -17.97 ps of
+setup against the budgets with their margins (from -17.96 ps), with 420 more
+hold buffers. The worst end stayed in capture mode: tdi into the 1687
+network's first SIB (u_test_access.u_ijtag_network.sib_shift[0]), a wire
+that no sizing or buffering shortens. The run was stopped after that round as
+not converging, and no ECO step was added to the flow.
+
+Why the capture-mode ends miss. The register port's and the TAP's inputs
+(reg_*, tms, tdi) sit on the south edge at x = 48 to 62 um. Placement times
+func mode alone, where these inputs have budgets of 2 ns and 8 ns, and on E13
+it put their flops 150 to 290 um up the strip: the first SIB at y = 286 um,
+the TAP's state flops at y = 265 um, the register port's pending flag at
+y = 157 um. The plan puts the register port, TAP and BIST sequencer at the
+south end. In capture mode the same inputs have the ingress budget of 357 ps,
+counted from the late clock at the reference register against the early clock
+at the capturing flop (the 5% derates part them by about 60 ps at the top's
+600 ps insertion), and the wire from tdi to the first SIB took five BUFx12f
+repeaters, about 150 ps of the path's 259 ps.
+
+What-if W1 (E13, the flow's own session, shift and capture at SS and FF)
+slowed both scan clock muxes' core_clk arcs by X ps at SS (0.6 X at FF) with
+set_assigned_delay and timed every path to and from the 494 flops behind the
+muxes: setup into them went from -26.6 ps to -8.0, +11.0 and +30.0 ps at
+X = 20, 40 and 60, the holds at tdo and reg_rdata from -37.7 and -22.8 ps to
++19.1 and +7.4 ps at X = 60, and at X = 90 the hold from reg_wdata[11] failed
+by 2.9 ps at FF. It was not taken into the flow: these flops are on port
+paths, and sign-off's clocks check holds such registers within 5% of the
+period or 30 ps of the mean clock arrival.
+
+Trial run E14 (E13's flow with a placement region) kept the register port,
+the TAP and the 1687 network in a region at the strip's south end (x = 1 to
+106.9 um, y = 1 to 80 um, 1,049 named cells) before the first spread. Its
+detailed route ended with 4,364 router violations, 4,300 of them under
+partition 0's south-west corner (x = 100 to 120 um, y = 0 to 10 um), where the
+partition's control and test pins and the partition scan chains' wires meet;
+at global route it missed func setup into the register file by 57.7 ps and
+capture setup into the register port by 383.8 ps, with up to 15 hold buffers
+on reg_req's path.
+
+Trial run E15 kept the region clear of that corner and of the channel below
+it (x = 4 to 90 um, y = 12 to 100 um) and left the register file out of it
+(573 named cells). It routed with no router violation and no wiring fault;
+the route step's repair ended at -16.65 ps against the budgets with their
+margins (E13: -17.97 ps) and +7.0 ps of hold. At the tree, the flops behind
+the scan clock muxes arrived within 8.4 ps (cfg_clk) and 36.5 ps late (tck)
+of the core registers' mean in capture mode, so the mux branches were not
+early; the capture misses at global route came from hold buffers on the
+register port's input paths (four of them, 176 ps at SS, on reg_req into
+pending_wdata[3]), between a setup window of about 244 ps at SS and a hold
+need of about 58 ps at FF. Sign-off's slack on E15 (a run with --only slack,
+stopped once func, capture and shift had been timed) read func and capture
+setup at SS -36.1 ps, from the band relay's start_stage[4] into partition 4,
+and -24.5 ps from the spine hub into partition 0, and hold in capture and
+shift at FF -7.4 ps at ingress7_data[223]; the capture-mode port ends met.
+E15 is worse than E13 and was not taken; the region stays out of the flow.
+The register port's and TAP's capture-mode timing stays open, with the
+register port, TAP and 1687 network placed nearer their pins, and their input
+paths' hold and setup repaired together, as the next thing to try.
+
+Whole run S7 of E13 (signoff run --record -j 4, started on commit e57a7ab)
+ran alone on the machine but for the trial layouts above, and was stopped by
+hand 239 minutes in (excerpt in the runs folder, signoff_engine_s7_partial). It had passed lock,
+size, structure, design, placement, bench, equiv, rtl, crossings, coverage,
+gatesim, grid, power, macros, parasitics, electrical, corners, lvs and
+mutants; slack stood at 86 of 90 items with the figures of run S5 (setup
+-11.6 ps in func, bist and tap, -20.0 ps in capture, every hold met) and ir
+at 0 of 2 (3.75% VDD, 3.98% VSS at u_partition5, as on E11). Its drc had
+checked 335 of the 872 windows that it samples on this die (a fifth of the
+10 um windows), three at a time at about 1.8 minutes a window and process:
+drc alone would have taken about 8.6 hours at -j 4, longer than a session.
+Clocks, sdc, constrained, exceptions, routing, levels, goals, faults and the
+record were not reached. Mutants passed with four survivors in the top's
+draws: 14, 27 and 32 (listed since run C2 in the design review, section Weaknesses
+found by mutation) and 98, 'released[head_slot]' inverted in an input
+buffer's lose_slot (new; listed there). Whole run S8 of E13 takes the same command at -j 14, so that drc
+runs thirteen windows at a time.

@@ -43,6 +43,11 @@ E10  top        257d665+  GDS                   -80.2      -79.9     --     --  
 E11  top        257d665+  GDS                   -46.1 (SO) -3.02     -0.9   --                0       689,717 instances, 29,764 hold    engine_routing.rst
 T3   top        257d665+  detailed route        -33.9      -7.6      +1.5   --                --      stopped in the routed repair      engine_routing.rst
 E13  top        37f11cf   GDS                   -24.0 (FT) -0.137    +5.7   --                0       690,374 instances, 70.0%          engine_routing.rst
+S5   top        37f11cf   whole sign-off, part  -11.6 (SO) --        met    --                --      stopped for memory after 18       signoff_engine_s5_partial.txt
+T4   top        e57a7ab+  ECO repair rounds     -17.97     -2.43     +3.6   --                0       stopped after round 1, +420 hold  engine_routing.rst
+E14  top        e57a7ab+  detailed route        --         --        --     --                4,364   south region, not taken           engine_routing.rst
+E15  top        e57a7ab+  final                 -36.1 (SO) --        -7.4   --                0       south region, not taken           engine_routing.rst
+S7   top        37f11cf   whole sign-off, part  -11.6 (SO) --        met    --                --      stopped for time after 22         signoff_engine_s7_partial.txt
 ===  =========  ========  ====================  =========  ========  =====  ================  ======  ================================  =============================
 
 A commit with a + means the working tree after that commit, and one with a -
@@ -51,7 +56,11 @@ column's VSS straps, the deferred egress hold and the top's scan-enable
 repair; E8: without the scan-enable repair; T2: with it on every clock);
 P4's and E11's setup is sign-off's (SO), over every mode, and E13's is flat
 timing's (FT) at SS with its hold at FF; E10's and T3's are the flow's, and
-E10 to T3 are the working tree of the changes that commit 37f11cf holds; the flow that
+E10 to T3 are the working tree of the changes that commit 37f11cf holds, and
+T4, E14 and E15 trials on commit e57a7ab's flow whose changes were not kept
+(T4's slack is against the budgets with their margins, E15's is sign-off's
+slack check alone, stopped after func, shift and capture); S5 and S7 are
+whole runs of the E13 layout (commit 37f11cf's flow) that did not end; the flow that
 the G runs led to was committed as 54d1ad4, and E5's changes to the top's
 route steps with its record. S1 is the whole sign-off run of the P3 layout
 (runs/signoff.csv); its slack column is sign-off's, over every mode at both
