@@ -8,7 +8,7 @@ Taupo-A2A is the all-to-all transpose engine of one eight-rank group of a scale-
 
 ## Status
 
-Both levels are taken from the RTL through scan, clock trees, routing, fill, extraction and GDS at full size by `make signoff`, and both route with no router marker. **The partition is signed off**: its whole sign-off run S3 on layout P4 ends in SIGNOFF PASS (27 checks, `runs/signoff_partition_s3.txt`, figures in `runs/signoff.csv`); the partition's flow has not changed since, and it rebuilds P4 exactly. **The top is not signed off.** Its layout E13 (commit 37f11cf) is repaired in func, shift and capture modes together; its whole sign-off run S5 passes every hold check in every mode and misses setup by 11.6 ps in func mode and by 20.0 ps in capture mode, and its sign-off IR drop is 3.75% and 3.98% against 2% (measured on E11, whose grid is E13's). Run S5 was stopped by the kernel for memory after 18 of its checks (`runs/signoff_engine_s5_partial.txt`), and `runs/signoff.csv` holds no top figures. Of the rest, routing passes on E13's layout in CI run C5 and lvs in the partial run S6; ir, drc, clocks, sdc, constrained and exceptions have not ended on E13. CI run C5 on commit 022eba6 rebuilt E13 and passed 23 steps with 2 listed; it failed 4 steps on the unscanned tdo flop and a bad input that the stronger grid no longer made bad, which commit 931bff2 mends and which were run again by hand and pass; CI has not been run on 931bff2 (`runs/ci_checks.rst`). The RTL is frozen at commit 5a464c2, with one later change to a simulation-only assertion for a failing test (commit eb1d784; `runs/rtl_freeze.rst`).
+Both levels are taken from the RTL through scan, clock trees, routing, fill, extraction and GDS at full size by `make signoff`, and both route with no router marker. **The partition is signed off**: its whole sign-off run S3 on layout P4 ends in SIGNOFF PASS (27 checks, `runs/signoff_partition_s3.txt`, figures in `runs/signoff.csv`); the partition's flow has not changed since, and it rebuilds P4 exactly. **The top is not signed off.** Its layout E13 (commit 37f11cf) is repaired in func, shift and capture modes together; its whole sign-off run S5 passes every hold check in every mode and misses setup by 11.6 ps in func mode and by 20.0 ps in capture mode, and its sign-off IR drop is 3.75% and 3.98% against 2% (measured on E11, whose grid is E13's). Run S5 was stopped by the kernel for memory after 18 of its checks; whole run S7 (-j 4) was stopped after 22 checks when its drc (872 sampled windows) proved to need about 8.6 hours; whole run S8 (-j 14, `runs/signoff_engine_s8_partial.txt`) passed 19 checks, failed drc on rule M6.W.2 (75 markers at mid-height in the strip) and could not run sdc, exceptions, constrained and clocks (their audit session timed out after 60 minutes), and had not ended when the session stopped, so `runs/signoff.csv` holds no top figures. Trials of an ECO step (T4) and of a placement region for the test logic (E14, E15) were not taken (`runs/engine_routing.rst`). CI run C5 on commit 022eba6 rebuilt E13 and passed 23 steps with 2 listed; it failed 4 steps on the unscanned tdo flop and a bad input that the stronger grid no longer made bad, which commit 931bff2 mends and which were run again by hand and pass; CI has not been run on 931bff2 (`runs/ci_checks.rst`). The RTL is frozen at commit 5a464c2, with one later change to a simulation-only assertion for a failing test (commit eb1d784; `runs/rtl_freeze.rst`).
 
 Each figure below names its run in `runs/table.rst`: P4 is the routed partition (commit d856463's flow), E13 the routed top (commit 37f11cf), E11 the run before it with the same grid, S3 the partition's whole sign-off run and S5 the top's, C4 and C5 the CI runs.
 
@@ -42,7 +42,7 @@ Open, and listed with figures in `signoff/pending`, `doc/design_review.rst` and 
 - Flat timing at SS (`flat-timing-slow`): -24.0 ps on the spine's long wires to the stack's ends.
 - The top's hold-buffer share (10.94%, `cell-share`), up from 8.19% in run E9 since the repairs time three modes.
 - The top's sign-off IR drop (`a2a_engine:ir`): 3.75% and 3.98% against 2% at the partitions' centres, with each partition at the 116.9 mW of its run S3, after the bump groups on M9 took it from 8.39% and 10.85%; the project's own check reads a tenth of that at the same pins, and the cause of the difference is not found.
-- The top's whole sign-off run on E13 did not end (S5, stopped for memory with CI beside it): ir, drc, clocks, sdc, constrained and exceptions are still to run on E13, in a whole run alone on the machine (ir takes over an hour, and drc is the longest check at the top).
+- The top's whole sign-off run on E13 has not ended (S5 stopped for memory, S7 and S8 for time): drc fails M6.W.2 (75 markers), and sdc, exceptions, constrained and clocks timed out in S8's audit session; the record needs a whole run of over 3 hours at -j 14 with a longer patience, first thing in a session.
 - The TAP's tdo flop is not scanned, since shift mode's scan_en budget ends at its falling sampling edge (`doc/scan.rst`); the plan asks for every flop on a chain.
 - Lockup latches at the top only between clock roots (DR-33).
 - The locked limits give tck no clock entry in func mode although the plan's mode table runs tck in func; the unlocked configuration adds it. This is listed as a limit that misstates the plan.
