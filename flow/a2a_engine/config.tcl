@@ -21,6 +21,21 @@ set tap_distance 25
 # Power
 set strap_m5_width 0.12
 set strap_m5_pitch 10.8
+# M6 straps join the M5 straps to the M7 straps outside the partitions. Both
+# of those run north, so a direct M5 to M7 connection is one via bar the
+# strap's length, and its M6 broke rule M6.W.2 (vertical M6 at most 640 nm,
+# 75 markers in whole run S8). Twelve pairs a partition pitch put one VDD and
+# one VSS strap in every channel, 2.27 um from the partitions.
+set strap_m6_width 0.288
+set strap_m6_per_pitch 12
+set strap_m6_first 0.72
+# Pins on the west edge keep this far from an M6 strap's centre line, so
+# that no strap ends beside a pin on its own track
+set strap_m6_pin_clearance 0.4
+# The strip's M6 straps stop this far short of each partition's west pins,
+# and the east column's stay clear of the egress pins' span
+set strap_m6_pin_gap 3.2
+set strap_m6_egress_span 40.0
 set strap_m7_width 0.544
 set strap_m7_pitch 10.8
 # M8 and M9 carry the bumps' current at up to 3.7 W/mm2 over the partitions,

@@ -1,7 +1,9 @@
-# Power grid: rails and M5 in the strip, M7 over everything, M8 and M9 from the bumps
+# Power grid: rails, M5 and M6 in the strip, channels and east column, M7 over
+# everything, M8 and M9 from the bumps
 
 set stage_input 4_partitions.odb
 source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] stack.tcl]
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -36,6 +38,29 @@ foreach {layer width} [list M5 $strap_m5_width M7 $strap_m7_width] {
   add_pdn_stripe -grid top -layer $layer -width $width -nets VSS -number_of_straps 1 \
     -pitch $strap_m7_pitch -offset $west_ground_offset
 }
+# M6 straps across the strip, the channels and the east column. Routing
+# obstructions, removed once the grid is built, keep them off the last
+# microns before each partition's west pins and off the east column beside
+# the egress pins; the grid builder cuts them at the partitions.
+set strap_m6_pitch [expr {$partition_pitch / $strap_m6_per_pitch}]
+set core_y0 [expr {double([$core_box yMin]) / [[ord::get_db_block] getDefUnits]}]
+add_pdn_stripe -grid top -layer M6 -width $strap_m6_width -spacing [expr {$strap_m6_pitch / 2 - $strap_m6_width}] \
+  -pitch $strap_m6_pitch -offset [expr {$strap_m6_first - $core_y0}]
+set m6_keepouts {}
+set m6_layer [[ord::get_db_tech] findLayer M6]
+proc to_dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDefUnits])}]
+}
+for {set index 0} {$index < 8} {incr index} {
+  lassign [partition_origin $index] x y
+  lappend m6_keepouts [odb::dbObstruction_create [ord::get_db_block] $m6_layer \
+    [to_dbu [expr {$x - $strap_m6_pin_gap}]] [to_dbu [expr {$y - 0.3}]] \
+    [to_dbu $x] [to_dbu [expr {$y + $partition_height + 0.3}]]]
+  lappend m6_keepouts [odb::dbObstruction_create [ord::get_db_block] $m6_layer \
+    [to_dbu [expr {$x + $partition_width}]] [to_dbu $y] \
+    [to_dbu $die_width] [to_dbu [expr {$y + $strap_m6_egress_span}]]]
+}
+
 # A group of M9 straps of each rail runs under every column of bumps
 set group_half [expr {($strap_m9_group - 1) / 2}]
 for {set member [expr {-$group_half}]} {$member <= $group_half} {incr member} {
@@ -46,7 +71,8 @@ for {set member [expr {-$group_half}]} {$member <= $group_half} {incr member} {
 # Cut pitches above M6 keep the via arrays inside the V6, V7 and V8 spacing rules
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
@@ -55,8 +81,13 @@ define_pdn_grid -name partitions -macro -cells a2a_partition -voltage_domains CO
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen
+foreach keepout $m6_keepouts {
+  odb::dbObstruction_destroy $keepout
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
+source [file join [file dirname [info script]] grid_check.tcl]
+check_m6_grid [m6_strap_rows]
 
 # Bumps as supply sources: every bump, half a pitch from the south edge and a
 # pitch apart, feeds each M9 strap under it at three points, so that no

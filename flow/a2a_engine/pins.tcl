@@ -56,6 +56,14 @@ for {set bit 8} {$bit < 56} {incr bit} {
 set_io_pin_constraint -pin_names $partition_scan \
   -region bottom:[format %.3f $stack_left]-[format %.3f [expr {$stack_left + $partition_width}]]
 
-place_pins -hor_layers {M4 M6} -ver_layers {M5} -corner_avoidance 2
+# No west pin on the tracks of the top's M6 supply straps, which start at the west edge
+set strap_exclusions {}
+foreach row [m6_strap_rows] {
+  set y [lindex $row 1]
+  lappend strap_exclusions -exclude \
+    left:[format %.3f [expr {$y - $strap_m6_pin_clearance}]]-[format %.3f [expr {$y + $strap_m6_pin_clearance}]]
+}
+
+place_pins -hor_layers {M4 M6} -ver_layers {M5} -corner_avoidance 2 {*}$strap_exclusions
 
 write_db $build/3_pins.odb

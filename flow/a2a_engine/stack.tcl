@@ -30,3 +30,20 @@ proc partition_origin {index} {
   global stack_left stack_bottom partition_pitch
   return [list $stack_left [expr {$stack_bottom + $index * $partition_pitch}]]
 }
+
+# Centre lines of the top's M6 supply straps, as {net y} pairs from south to
+# north: a VDD and a VSS strap half a pitch apart, the pitch a twelfth of the
+# partition pitch, so that every channel holds one of each
+proc m6_strap_rows {} {
+  global partition_pitch strap_m6_per_pitch strap_m6_first strap_m6_width die_height core_margin_y
+  set pitch [expr {$partition_pitch / $strap_m6_per_pitch}]
+  set rows {}
+  set top [expr {$die_height - $core_margin_y - $strap_m6_width}]
+  for {set y $strap_m6_first} {$y < $top} {set y [expr {$y + $pitch}]} {
+    lappend rows [list VDD $y]
+    if {$y + $pitch / 2 < $top} {
+      lappend rows [list VSS [expr {$y + $pitch / 2}]]
+    }
+  }
+  return $rows
+}
