@@ -467,8 +467,12 @@ same one, so legal traffic loses at most a cycle where a head waits for its
 bank, and the drain rate, which the workload test holds to the
 specification's figure, is set by the egress link and not by the writes; the
 case that the logic exists for, a slot released while a head holds it, was
-not reached. No test kills it yet: one that counts the lookups of each head,
-or times the writes under bank contention, is owed.
+not reached. The single collective run now ends with a bank contention step
+that times the writes: every source sends its chunk of partition 0 first, so
+all eight heads wait on one bank, and the 64 words must land in 64
+consecutive cycles. With the mutant applied by hand the run fails (64 words
+in 127 cycles), and all twelve bench runs pass on the RTL. The sign-off
+draw's verdict on 98 comes with the next whole run.
 
 The partition's own draw caught 25 of 30 in its whole sign-off run S1 (26
 are needed). Its survivors showed what the bench did not look at, and the
