@@ -69,7 +69,8 @@ puts "scan: $total flops, clock roots: $root_size"
 proc is_first_stage {flop} {
   global main_root
   lassign $flop inst x y root edge
-  if {[regexp {synchronizer\.stage\[0\]} [$inst getName]]} {
+  # The database keeps the netlist's escapes in names (stage\[0\])
+  if {[regexp {synchronizer\.stage\\?\[0\\?\]} [$inst getName]]} {
     return 1
   }
   set net [[$inst findITerm D] getNet]
