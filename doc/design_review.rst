@@ -468,11 +468,16 @@ bank, and the drain rate, which the workload test holds to the
 specification's figure, is set by the egress link and not by the writes; the
 case that the logic exists for, a slot released while a head holds it, was
 not reached. The single collective run now ends with a bank contention step
-that times the writes: every source sends its chunk of partition 0 first, so
-all eight heads wait on one bank, and the 64 words must land in 64
-consecutive cycles. With the mutant applied by hand the run fails (64 words
-in 127 cycles), and all twelve bench runs pass on the RTL. The sign-off
-draw's verdict on 98 comes with the next whole run.
+for each partition in turn: every source sends that partition's chunk first
+(a collective's beats may come in any order) and holds the rest, so all
+eight heads wait on one bank, and the 64 words must land in 64 consecutive
+cycles. The first version loaded partition 0 alone and killed the mutant
+applied to the whole module by hand (64 words in 127 cycles), but sign-off's
+draw mutates one instance (source 5 of u_partition5's input buffer) and
+still counted 98 as a survivor in whole run S9. With that one instance
+mutated by a force in a scratch bench, the step for partition 5 fails (65
+cycles), and all twelve bench runs pass on the RTL; the draw's own verdict
+needs a mutants run on the later commit.
 
 The partition's own draw caught 25 of 30 in its whole sign-off run S1 (26
 are needed). Its survivors showed what the bench did not look at, and the

@@ -1485,27 +1485,33 @@ module a2a_engine_tb;
       wait_core_cycles(20);
       check_macro_accesses(data_accesses, check_accesses, 2 * NUM_RANKS * COLUMN_BEATS, $sformatf("single collective %0d", trial));
     end
-    check_bank_contention(id);
+    for (int partition = 0; partition < NUM_RANKS; partition++) begin
+      check_bank_contention(id, partition);
+      id = id + 1'b1;
+    end
     $display("last ingress beat to first egress beat, partitions 0 to 7:%s", latencies);
     $display("last ingress beat to first egress beat: %0d cycles on the near path, %0d on the far path", near_latency, far_latency);
     $display("FIGURE ingress_egress_latency_cycles %0d", far_latency);
     check_drop_counters("single");
   endtask
 
-  // Every source sends its chunk of partition 0 first and holds the rest, so the heads of all eight sources wait
-  // on the bank of one column. A waiting head keeps its slot until it is granted, so the bank takes one word a
-  // cycle. Nothing else accesses a macro meanwhile, since the column can't drain before its last write.
-  task automatic check_bank_contention(id_t id);
+  // Every source sends its chunk of one partition first (a collective's beats may come in any order) and holds
+  // the rest, so the heads of all eight sources wait on the bank of one column. A waiting head keeps its slot
+  // until it is granted, so the bank takes one word a cycle. Nothing else accesses a macro meanwhile, since the
+  // column can't drain before its last write.
+  task automatic check_bank_contention(id_t id, int partition);
     int unsigned index;
+    int position;
     longint unsigned accesses_before;
     longint unsigned written;
     longint first = -1;
     longint start;
     for (int source = 0; source < NUM_RANKS; source++) begin
       index = traffic.next_index(source);
-      for (int position = 0; position < COLUMN_BEATS; position++) begin
+      for (int k = 0; k < COLUMN_BEATS; k++) begin
+        position = (partition * BEATS_PER_CHUNK + k) % COLUMN_BEATS;
         queue_beat(source, make_header(id, source, position), traffic.data(source, index, position),
-                   position == 0 ? cycle + 2 : position == BEATS_PER_CHUNK ? '1 : 0);
+                   k == 0 ? cycle + 2 : k == BEATS_PER_CHUNK ? '1 : 0);
       end
     end
 
@@ -1518,13 +1524,13 @@ module a2a_engine_tb;
       written = (fakeram_256x128_hooks::accesses - accesses_before) / 2;
       if (first < 0 && written > 0) first = cycle;
       if (cycle - start > 2000) begin
-        fail($sformatf("bank contention: %0d of %0d words written at partition 0", written, COLUMN_BEATS));
+        fail($sformatf("bank contention: %0d of %0d words written at partition %0d", written, COLUMN_BEATS, partition));
         finish_run();
       end
     end
-    $display("bank contention: %0d words written at partition 0 in %0d cycles", written, cycle - first + 1);
+    $display("bank contention: %0d words written at partition %0d in %0d cycles", written, partition, cycle - first + 1);
     if (cycle - first + 1 != COLUMN_BEATS) begin
-      fail($sformatf("bank contention: %0d words written in %0d cycles, expected one a cycle", written, cycle - first + 1));
+      fail($sformatf("bank contention: %0d words written at partition %0d in %0d cycles, expected one a cycle", written, partition, cycle - first + 1));
     end
 
     for (int source = 0; source < NUM_RANKS; source++) ingress_queue[source][0].not_before = cycle;
