@@ -400,3 +400,62 @@ draws: 14, 27 and 32 (listed since run C2 in the design review, section Weakness
 found by mutation) and 98, 'released[head_slot]' inverted in an input
 buffer's lose_slot (new; listed there). Whole run S8 of E13 takes the same command at -j 14, so that drc
 runs thirteen windows at a time.
+
+Run E16 (commit cb49025)
+------------------------
+
+Whole run S8's drc failed rule M6.W.2 (vertical M6 at most 640 nm) 75 times.
+The markers were 54 nm wide and the die's height tall, one on each M5 strap
+of the strip, and about 10 um tall on the M5 straps in the channels. The
+top's M5 and M7 straps both run north at the same x, and the grid builder
+joined them where they overlap, which is the strap's whole length: each join
+was one via stack of 13,943 cuts with an M6 landing as tall as the strap.
+M6 straps now do the join. A VDD and a VSS strap (0.288 um) come every
+11.264 um, a twelfth of the partition pitch, so that each channel holds one
+of each 2.27 um from the partitions; they cross the strip, the channels and
+the east column outside the egress pins' span, and stop 3.2 um short of the
+partitions' west pins (routing obstructions during the grid step), and the
+pin step keeps the west edge's pins 0.4 um off their tracks. The grid step
+now ends with a check of the M6 supply shapes, which fails E13's grid
+database with 1,660 errors and passes E16's (314 strap pieces on 194 rows,
+2,194 west pins).
+
+E16 rebuilt the top from the floorplan (56 minutes, six threads). Its
+placement and global route came out like E13's, and its detailed route ended
+with no router marker.
+
+=============================  ==========  ==========
+Stage                          E13         E16
+=============================  ==========  ==========
+placed WNS (ps)                -37.97      -41.09
+tree estimate, setup/hold (ps) -84.5/-65.1 -147.2/-89.2
+global route, end of repair    -45.3       -40.7
+route repair, with margins     -17.97      -39.0
+router markers                 0           0
+instances                      690,374     676,770
+=============================  ==========  ==========
+
+The route step's repair ended further from the budgets than E13's, all of
+it in capture mode at the TAP (tms into the TAP's state[1]); the grid change
+moved the west pins and with them the placement, and no other cause was
+found. The own checks on E16: clock-tree passes at both corners (core_clk
+skew 35.3 ps at SS, partitions aligned within -27.5 to -4.6 ps),
+flat-timing-fast passes (hold +5.7 ps), flat-timing-slow fails at -42.8 ps
+(spine link 4 into partition 0), and cell-share fails with hold buffers at
+9.61% of the top's cell area (E13: 10.94%).
+
+Whole run S9 on E16 (signoff run --record -j 14, commit ef732fc, alone on
+the machine apart from the own checks above) passed drc but for the pending
+row that S8 had left: M6.W.2 is gone, and 767,206 markers remain in 14 stock
+rules that are not judged (S8: 1,170,052 in 15). Slack stood at 86 of 90
+items, every hold met in every mode, setup at SS -10.2 ps in func, bist and
+tap (ingress5_header[2] into parser 5, 29 ends) and -42.2 ps in capture
+(tms into the TAP's state[1], 75 ends). Crossings failed on two synchronizer
+first stages that the stitching had put ahead of lockup latches (the
+register port's acknowledge synchronizer and the 1687 network's gen_fail[2]);
+the stitching's name rule had never matched the database's escaped names,
+and the mended rule (commit 436e5f7) finds 2,297 first stages where it found
+2,179, and puts both behind flops of their own clock on E16's grid database.
+No routed layout has been built with it. Mutants passed with survivors 14,
+27, 32 and 98; the bench's bank contention step then covered every partition
+(commit 5d6e445), since the draw mutates source 5 of partition 5 alone.

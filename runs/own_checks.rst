@@ -91,3 +91,31 @@ make clock-tree-partition, make clock-tree-engine
 The engine's clock figures are from its clock-tree step (9_cts.odb, estimated
 wires), since the top's route is not fit for extraction. Flat timing across
 the hierarchy was not run on these layouts for the same reason.
+
+Top grid step: M6 supply shapes
+-------------------------------
+
+The top's grid step ends with check_m6_grid (flow/a2a_engine/grid_check.tcl),
+which stops the step on an M6 supply shape taller than 640 nm, an M6 strap
+off its rows, or a west-edge pin on a strap's tracks. On run E16's grid
+database it printed::
+
+   M6 grid check: 314 M6 strap pieces on 194 rows, 2194 west pins, 0 errors
+
+Run by hand on run E13's grid database (5_grid.odb, before the M6 straps),
+it fails as it must::
+
+   VDD M6 shape 380405 539248 380459 549208 is taller than 640 nm
+   Error: M6 grid check failed with 1660 errors
+
+Run E16's own checks
+--------------------
+
+============================  ========  =================================================
+Check                         Verdict   Figure
+============================  ========  =================================================
+clock-tree-engine             PASS      core_clk skew 35.3 ps (SS), 21.3 ps (FF)
+flat-timing-slow              FAIL      setup -42.8 ps, spine link 4 into partition 0
+flat-timing-fast              PASS      setup +147.6 ps, hold +5.7 ps
+cell-share                    FAIL      hold buffers 9.61% of the top's cell area
+============================  ========  =================================================

@@ -48,6 +48,8 @@ T4   top        e57a7ab+  ECO repair rounds     -17.97     -2.43     +3.6   --  
 E14  top        e57a7ab+  detailed route        --         --        --     --                4,364   south region, not taken           engine_routing.rst
 E15  top        e57a7ab+  final                 -36.1 (SO) --        -7.4   --                0       south region, not taken           engine_routing.rst
 S7   top        37f11cf   whole sign-off, part  -11.6 (SO) --        met    --                --      stopped for time after 22         signoff_engine_s7_partial.txt
+E16  top        cb49025   GDS                   -42.8 (FT) -0.299    +5.7   --                0       676,770 instances, 70.1%          engine_routing.rst
+S9   top        ef732fc   whole sign-off        -10.2 (SO) --        met    --                0       M6 grid: drc passes               signoff_engine_s9.txt
 ===  =========  ========  ====================  =========  ========  =====  ================  ======  ================================  =============================
 
 A commit with a + means the working tree after that commit, and one with a -
@@ -60,7 +62,7 @@ E10 to T3 are the working tree of the changes that commit 37f11cf holds, and
 T4, E14 and E15 trials on commit e57a7ab's flow whose changes were not kept
 (T4's slack is against the budgets with their margins, E15's is sign-off's
 slack check alone, stopped after func, shift and capture); S5 and S7 are
-whole runs of the E13 layout (commit 37f11cf's flow) that did not end; the flow that
+whole runs of the E13 layout (commit 37f11cf's flow) that did not end; E16 is the layout of commit cb49025's flow (its WNS and TNS flat timing's at SS, its hold flat timing's at FF), and S9 the whole run on it; the flow that
 the G runs led to was committed as 54d1ad4, and E5's changes to the top's
 route steps with its record. S1 is the whole sign-off run of the P3 layout
 (runs/signoff.csv); its slack column is sign-off's, over every mode at both
@@ -78,4 +80,4 @@ a2a_partition_placed.png and a2a_engine_placed.png from the placed layouts of
 runs P2 and E6 (a2a_engine_placed_small.png from E3), a2a_partition_routed_small.png
 from the routed layout of run P4 (commit d856463, built by CI run C4's
 partition-flow step), and a2a_engine_routed_small.png from the routed layout
-of run E13 (commit 37f11cf), drawn by the top's picture script on final.def.
+of run E16 (commit cb49025), drawn by the top's picture script on final.def.
