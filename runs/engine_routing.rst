@@ -458,4 +458,19 @@ and the mended rule (commit 436e5f7) finds 2,297 first stages where it found
 2,179, and puts both behind flops of their own clock on E16's grid database.
 No routed layout has been built with it. Mutants passed with survivors 14,
 27, 32 and 98; the bench's bank contention step then covered every partition
-(commit 5d6e445), since the draw mutates source 5 of partition 5 alone.
+(commit 5d6e445), since the draw mutates source 5 of partition 5 alone, and
+a mutants run on that commit (S10, --only mutants, -j 8) passed with
+survivors 14, 27 and 32 alone. S9 ran beside the own checks on E16, the
+mutants run S10 and, from its third hour, E17's flow and partial run.
+
+Run E17 (commit 436e5f7)
+------------------------
+
+E17 is E16's flow with the mended stitching, rebuilt from the scan step (44
+minutes). Its chains take 2,297 first stages into account and keep 6 lockup
+latches; it routed with no router marker (686,995 instances), and its route
+step's repair ended at -54.6 ps against the budgets with their margins,
+again in capture mode at the TAP's state[1] (E16: -39.0 ps). A partial
+sign-off run on it (--only crossings,slack, -j 4, beside the end of S9)
+passed crossings, whose only failing item was the pending row that S9 had
+called for. Sign-off slack on E17 read setup at SS -5.6 ps in func, bist and tap (20 ends, parser 4's read pointer into its beat_data) and -48.8 ps in capture (30 ends, tms into the TAP's state[1]), every hold met (+3.2 ps). No whole run has been made on E17.

@@ -50,6 +50,7 @@ E15  top        e57a7ab+  final                 -36.1 (SO) --        -7.4   --  
 S7   top        37f11cf   whole sign-off, part  -11.6 (SO) --        met    --                --      stopped for time after 22         signoff_engine_s7_partial.txt
 E16  top        cb49025   GDS                   -42.8 (FT) -0.299    +5.7   --                0       676,770 instances, 70.1%          engine_routing.rst
 S9   top        ef732fc   whole sign-off        -10.2 (SO) --        met    --                0       M6 grid: drc passes               signoff_engine_s9.txt
+E17  top        436e5f7   GDS                   -5.6 (SO)  --        +3.2   --                0       686,995 instances; crossings pass engine_routing.rst
 ===  =========  ========  ====================  =========  ========  =====  ================  ======  ================================  =============================
 
 A commit with a + means the working tree after that commit, and one with a -
@@ -62,7 +63,7 @@ E10 to T3 are the working tree of the changes that commit 37f11cf holds, and
 T4, E14 and E15 trials on commit e57a7ab's flow whose changes were not kept
 (T4's slack is against the budgets with their margins, E15's is sign-off's
 slack check alone, stopped after func, shift and capture); S5 and S7 are
-whole runs of the E13 layout (commit 37f11cf's flow) that did not end; E16 is the layout of commit cb49025's flow (its WNS and TNS flat timing's at SS, its hold flat timing's at FF), and S9 the whole run on it; the flow that
+whole runs of the E13 layout (commit 37f11cf's flow) that did not end; E16 is the layout of commit cb49025's flow (its WNS and TNS flat timing's at SS, its hold flat timing's at FF), and S9 the whole run on it; E17 is the layout of commit 436e5f7's flow, its slack from a partial sign-off run (func setup; capture read -48.8 ps); the flow that
 the G runs led to was committed as 54d1ad4, and E5's changes to the top's
 route steps with its record. S1 is the whole sign-off run of the P3 layout
 (runs/signoff.csv); its slack column is sign-off's, over every mode at both
