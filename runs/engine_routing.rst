@@ -462,6 +462,14 @@ No routed layout has been built with it. Mutants passed with survivors 14,
 a mutants run on that commit (S10, --only mutants, -j 8) passed with
 survivors 14, 27 and 32 alone. S9 ran beside the own checks on E16, the
 mutants run S10 and, from its third hour, E17's flow and partial run.
+S9 ended after 264 minutes with SIGNOFF FAIL (20 passed): sdc, exceptions
+and constrained passed but for the pending rows that S8 had left, clocks
+was open on the TAP's tdo flop in capture mode (48.3 ps from the port
+registers' mean at TT, 53.9 ps at FF, against 35.7 ps), and levels failed
+because no sign-off report of the partition's own was in the build that S9
+read. The audit sessions took about 105 minutes each at patience 4. Its
+17 figures are in runs/signoff.csv (power 1,012.6 mW, setup -42.2 ps, hold
++1.2 ps).
 
 Run E17 (commit 436e5f7)
 ------------------------

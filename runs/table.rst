@@ -49,7 +49,7 @@ E14  top        e57a7ab+  detailed route        --         --        --     --  
 E15  top        e57a7ab+  final                 -36.1 (SO) --        -7.4   --                0       south region, not taken           engine_routing.rst
 S7   top        37f11cf   whole sign-off, part  -11.6 (SO) --        met    --                --      stopped for time after 22         signoff_engine_s7_partial.txt
 E16  top        cb49025   GDS                   -42.8 (FT) -0.299    +5.7   --                0       676,770 instances, 70.1%          engine_routing.rst
-S9   top        ef732fc   whole sign-off        -10.2 (SO) --        met    --                0       M6 grid: drc passes               signoff_engine_s9.txt
+S9   top        ef732fc   whole sign-off        -10.2 (SO) --        met    --                0       FAIL: 20 pass, drc passes         signoff_engine_s9.txt
 E17  top        436e5f7   GDS                   -5.6 (SO)  --        +3.2   --                0       686,995 instances; crossings pass engine_routing.rst
 ===  =========  ========  ====================  =========  ========  =====  ================  ======  ================================  =============================
 

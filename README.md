@@ -8,7 +8,7 @@ Taupo-A2A is the all-to-all transpose engine of one eight-rank group of a scale-
 
 ## Status
 
-Both levels are taken from the RTL through scan, clock trees, routing, fill, extraction and GDS at full size by `make signoff`, and both route with no router marker. **The partition is signed off**: its whole sign-off run S3 on layout P4 ends in SIGNOFF PASS (27 checks, `runs/signoff_partition_s3.txt`, figures in `runs/signoff.csv`); the partition's flow has not changed since, and it rebuilds P4 exactly. **The top is not signed off.** Its whole sign-off run S9 (commit ef732fc, `runs/signoff_engine_s9.txt`) was made on layout E16 (commit cb49025's flow, whose M6 straps replaced the strap-long M5-to-M7 via bars that broke rule M6.W.2): drc, lvs, routing-side checks, gatesim, mutants, equivalence, power and electrical pass; slack is open at 86 of 90 items, every hold met in every mode, setup -10.2 ps in func, bist and tap and -42.2 ps in capture; ir is open at 3.75% VDD and 3.98% VSS against 2%; crossings failed on two synchronizer first stages that the stitching put ahead of lockup latches. The stitching is mended in commit 436e5f7, and layout E17 of that flow passes crossings in a partial run (`--only crossings,slack`), where slack reads -5.6 ps in func and -48.8 ps in capture with every hold met; no whole run has been made on E17. Run S9's sdc, exceptions, constrained and clocks checks had not reported when this was written (their audit sessions, at patience 4, take about 105 minutes each), and its record in `runs/signoff.csv` had not been written. Earlier whole runs on E13 (S5, S7, S8) did not end (`runs/engine_routing.rst`). CI has not been run on this session's commits; CI run C5 on commit 022eba6 is the last (`runs/ci_checks.rst`). The RTL is frozen at commit 5a464c2, with one later change to a simulation-only assertion for a failing test (commit eb1d784; `runs/rtl_freeze.rst`); the bench has gained a bank contention step since (commits ef732fc and 5d6e445).
+Both levels are taken from the RTL through scan, clock trees, routing, fill, extraction and GDS at full size by `make signoff`, and both route with no router marker. **The partition is signed off**: its whole sign-off run S3 on layout P4 ends in SIGNOFF PASS (27 checks, `runs/signoff_partition_s3.txt`, figures in `runs/signoff.csv`); the partition's flow has not changed since, and it rebuilds P4 exactly. **The top is not signed off.** Its whole sign-off run S9 (commit ef732fc, `runs/signoff_engine_s9.txt`) was made on layout E16 (commit cb49025's flow, whose M6 straps replaced the strap-long M5-to-M7 via bars that broke rule M6.W.2): drc, lvs, routing-side checks, gatesim, mutants, equivalence, power and electrical pass; slack is open at 86 of 90 items, every hold met in every mode, setup -10.2 ps in func, bist and tap and -42.2 ps in capture; ir is open at 3.75% VDD and 3.98% VSS against 2%; crossings failed on two synchronizer first stages that the stitching put ahead of lockup latches. The stitching is mended in commit 436e5f7, and layout E17 of that flow passes crossings in a partial run (`--only crossings,slack`), where slack reads -5.6 ps in func and -48.8 ps in capture with every hold met; no whole run has been made on E17. S9 ran 264 minutes and wrote the top's figures to `runs/signoff.csv`; its sdc, exceptions and constrained checks pass, clocks is open on the TAP's tdo flop in capture mode (48.3 ps from the port registers' mean against 35.7 ps), and levels failed because the partition's own sign-off report was not in the build it read. Earlier whole runs on E13 (S5, S7, S8) did not end (`runs/engine_routing.rst`). CI has not been run on this session's commits; CI run C5 on commit 022eba6 is the last (`runs/ci_checks.rst`). The RTL is frozen at commit 5a464c2, with one later change to a simulation-only assertion for a failing test (commit eb1d784; `runs/rtl_freeze.rst`); the bench has gained a bank contention step since (commits ef732fc and 5d6e445).
 
 Each figure below names its run in `runs/table.rst`: P4 is the routed partition (commit d856463's flow), E16 the routed top of whole run S9 (commit cb49025), E17 the top of the current flow (commit 436e5f7), E13 the top before the M6 straps (commit 37f11cf), S3 the partition's whole sign-off run and S9 the top's, S10 a mutants run on commit 5d6e445, C4 and C5 the CI runs.
 
@@ -42,7 +42,8 @@ Open, and listed with figures in `signoff/pending`, `doc/design_review.rst` and 
 - Flat timing at SS (`flat-timing-slow`): -42.8 ps on the spine's long wires to partition 0.
 - The top's hold-buffer share (9.61%, `cell-share`).
 - The top's sign-off IR drop (`a2a_engine:ir`): 3.75% and 3.98% against 2% at partition 5's centre, with each partition at the 116.9 mW of its run S3; the project's own check reads a tenth of that at the same pins, and the cause of the difference is not found. The own check also fails the top's own cells in the east column beside the egress pins (`ir-summary`, 4.28% VDD), where the M6 straps keep off the egress wires' tracks.
-- The top's sdc, exceptions, constrained and clocks checks have not yet run to an end on any top layout (`a2a_engine:sdc` and the three rows after it).
+- Sign-off clocks (`a2a_engine:clocks`): the TAP's tdo flop sits 48.3 ps from the port registers' mean clock in capture mode, against 35.7 ps.
+- Sign-off levels (`a2a_engine:levels`): the partition's whole run must be made again in the top's build folder before the top's whole run.
 - No whole sign-off run has been made on E17, the layout of the current flow.
 - The TAP's tdo flop is not scanned, since shift mode's scan_en budget ends at its falling sampling edge (`doc/scan.rst`); the plan asks for every flop on a chain.
 - Lockup latches at the top only between clock roots (DR-33).
