@@ -55,7 +55,7 @@ signoff:
 TEST_LOG := $(BUILD)/test
 SIGNOFF_JOBS ?= 4
 TEST_LANES ?= 4
-TEST_LANE_FUNCTION := tools function-partition function-engine latency
+TEST_LANE_FUNCTION := tools function-partition function-engine latency crossing-skew
 TEST_LANE_ENGINE := partition-flow engine-flow layout-engine early-engine
 TEST_LANE_PARTITION := early-partition layout-partition floorplan-partition equivalence-partition
 TEST_LANE_CHECKS := floorplan-engine floorplan-bad-input equivalence-engine gatesim-reset-x-rtl gatesim-scan-partition \
@@ -107,6 +107,8 @@ test-function-engine:
 	signoff run signoff/a2a_engine.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(TEST_LOG)/signoff_engine_function
 
 test-latency: latency
+
+test-crossing-skew: crossing-skew
 
 test-partition-flow: partition-final partition-picture
 

@@ -19,6 +19,26 @@ latency: $(CHECKS_BUILD)/latency.f
 	@grep -E "^FIGURE|LATENCY PASS" $(CHECKS_BUILD)/latency.log
 	@grep -q "LATENCY PASS" $(CHECKS_BUILD)/latency.log
 
+# The engine bench's TAP tests with one crossing into the core a core cycle
+# late: the start bits' synchronizers, then the Test-Logic-Reset indication's.
+# A simulation model of the synchronizer, which makes the instances named by
+# +synchronizer_late one cycle slower, replaces the RTL's.
+ENGINE_BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/a2a_engine.json'))['bench']['files']))")
+CROSSING_SKEW_LATE := u_start_synchronizer u_reset_state_synchronizer
+
+$(CHECKS_BUILD)/crossing_skew.f: designs/a2a_engine.json scripts/crossing_skew/a2a_synchronizer.sv
+	@mkdir -p $(@D)
+	@printf '%s\n' $(filter-out rtl/cells/a2a_synchronizer.sv,$(ENGINE_DESIGN_FILES)) scripts/crossing_skew/a2a_synchronizer.sv \
+	  $(MACRO_MODELS) $(KIT_CELL_MODELS) $(ENGINE_BENCH_FILES) > $@
+
+.PHONY: crossing-skew $(addprefix crossing-skew-,$(CROSSING_SKEW_LATE))
+crossing-skew: $(addprefix crossing-skew-,$(CROSSING_SKEW_LATE))
+
+$(addprefix crossing-skew-,$(CROSSING_SKEW_LATE)): crossing-skew-%: $(CHECKS_BUILD)/crossing_skew.f
+	$(call simulate,$<,a2a_engine_tb,$(CHECKS_BUILD)/crossing_skew_$*.log,+test=tap_random +period_ns=0.714 +synchronizer_late=$*)
+	@grep -q "^BENCH PASS" $(CHECKS_BUILD)/crossing_skew_$*.log || { grep -E "error|BENCH" $(CHECKS_BUILD)/crossing_skew_$*.log | tail; exit 1; }
+	@echo "tap_random passes with $* a core cycle late"
+
 # Floorplan and scan targets of each placed level
 FLOORPLAN_CHECK := openroad -no_splash -exit scripts/check_floorplan.tcl
 

@@ -2108,6 +2108,53 @@ module a2a_engine_tb;
     queue_traffic(4, traffic_id(), ORDER_ROTATING);
     wait_drained(20000, "traffic after BIST");
     check_drop_counters("random TAP state");
+
+    // The usual TAP reset with start_all left high, begun in each scan state
+    // from which it spends one tck cycle in Test-Logic-Reset: start_all and the
+    // Test-Logic-Reset indication fall at one tck edge, and no run starts
+    // whichever of their crossings into the core is the faster
+    foreach (one_cycle_reset_entries[entry]) begin
+      if (entry > 0) begin
+        load_instruction(IR_IJTAG);
+        ijtag_scan('0, '0, 1'b1, capture);
+        wait_bist_status(1'b1, 80000, $sformatf("BIST before the TAP reset from %s", one_cycle_reset_entries[entry].name()));
+      end
+      reg_expect(ADDRESS_STATUS, 32'hD, $sformatf("STATUS before the TAP reset from %s", one_cycle_reset_entries[entry].name()));
+      tap_reset_through(one_cycle_reset_entries[entry]);
+      wait_core_cycles(400);
+      reg_expect(ADDRESS_STATUS, 32'hD, $sformatf("STATUS after the TAP reset from %s", one_cycle_reset_entries[entry].name()));
+    end
+  endtask
+
+  tap_state_t one_cycle_reset_entries[6] = '{CAPTURE_IR, SHIFT_IR, PAUSE_IR, CAPTURE_DR, SHIFT_DR, PAUSE_DR};
+
+  // From Run-Test/Idle with IJTAG selected and the network closed: go to the
+  // entry state, then TMS high on five edges and low on one. From Shift-DR the
+  // first of the five shifts the last bit of 0x001, which keeps start_all high.
+  task automatic tap_reset_through(input tap_state_t entry);
+    bit path[$];
+    bit ignored;
+    int length;
+    case (entry)
+      CAPTURE_IR: path = '{1'b1, 1'b1, 1'b0};
+      SHIFT_IR: path = '{1'b1, 1'b1, 1'b0, 1'b0};
+      PAUSE_IR: path = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0};
+      CAPTURE_DR: path = '{1'b1, 1'b0};
+      SHIFT_DR: path = '{1'b1, 1'b0, 1'b0};
+      default: path = '{1'b1, 1'b0, 1'b1, 1'b0};
+    endcase
+    if (tap_state != TAP_IDLE) fail($sformatf("TAP reset from %s: begun in %s", entry.name(), tap_state.name()));
+    foreach (path[index]) tap_move(path[index]);
+    if (tap_state != entry) fail($sformatf("TAP reset from %s: reached %s", entry.name(), tap_state.name()));
+    if (entry == SHIFT_DR) begin
+      length = ijtag_length('0);
+      for (int index = 0; index < length; index++) tap_step(index == length - 1, index == 0, ignored);
+      repeat (RESET_TAP_EDGES - 1) tap_move(1'b1);
+    end else begin
+      tap_reset();
+    end
+    if (tap_state != TAP_RESET) fail($sformatf("TAP reset from %s: ended in %s", entry.name(), tap_state.name()));
+    tap_move(1'b0);
   endtask
 
   task automatic check_no_bist(string what);

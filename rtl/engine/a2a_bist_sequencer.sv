@@ -1,10 +1,13 @@
 // BIST sequencer: turns 1687 start bits into bist_start pulses and brings results back
 //
-// The start bits come from tck through synchronizers and act only on a
-// rising edge. Core reset sets each edge detector's history to one, so a bit
-// left high from power-up or from scan never starts a run, and an edge starts
-// one only after a Test-Logic-Reset has been seen since core reset. While the
-// TAP sits in Test-Logic-Reset every start bit reads as low.
+// The start bits come from tck, each through a synchronizer of its own, and
+// act only on a rising edge. Core reset sets each edge detector's history to
+// one, so a bit left high from power-up or from scan never starts a run, and
+// an edge starts one only after a Test-Logic-Reset has been seen since core
+// reset. The 1687 network clears the start bits at the tck edge that enters
+// Test-Logic-Reset, so every start bit is low while the TAP sits there; the
+// synchronized indication only arms the sequencer and is never combined with
+// a start bit, whose crossing may take a core cycle more or less.
 module a2a_bist_sequencer
   import a2a_pkg::*;
 (
@@ -52,7 +55,7 @@ module a2a_bist_sequencer
   logic                 armed;
   logic [NUM_RANKS-1:0] start_request;
 
-  assign start_level = reset_seen ? '0 : start_seen;
+  assign start_level = start_seen;
   assign start_edge = start_level & ~start_history;
   assign start_request = armed ? start_edge[NUM_RANKS-1:0] | {NUM_RANKS{start_edge[NUM_RANKS]}} : '0;
 

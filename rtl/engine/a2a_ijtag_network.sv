@@ -3,12 +3,15 @@
 // From tdi the scan path runs through the segments of SIB0 to SIB7 and then
 // through SEQ to the TAP. An open SIB puts its partition's 14-bit BIST
 // register in front of its own bit. BIST status comes in from the core
-// through synchronizers, and the network clears in Test-Logic-Reset.
+// through synchronizers, and the network clears in Test-Logic-Reset. The
+// start bits clear already at the tck edge that enters Test-Logic-Reset, so
+// that each start bit alone tells the core whether it may start a run.
 module a2a_ijtag_network
   import a2a_pkg::*;
 (
   input  logic                    tck,
   input  logic                    test_logic_reset,
+  input  logic                    test_logic_reset_next,
   input  logic                    capture,
   input  logic                    shift,
   input  logic                    update,
@@ -67,7 +70,6 @@ module a2a_ijtag_network
         sib_shift[k] <= 1'b0;
         sib_open[k] <= 1'b0;
         partition_register[k] <= '0;
-        partition_start[k] <= 1'b0;
       end else if (capture) begin
         sib_shift[k] <= sib_open[k];
         if (sib_open[k]) begin
@@ -82,9 +84,6 @@ module a2a_ijtag_network
         end
       end else if (update) begin
         sib_open[k] <= sib_shift[k];
-        if (sib_open[k]) begin
-          partition_start[k] <= partition_register[k][0];
-        end
       end
     end
   end
@@ -93,12 +92,28 @@ module a2a_ijtag_network
   always_ff @(posedge tck) begin
     if (test_logic_reset) begin
       sequencer_register <= '0;
-      start_all <= 1'b0;
     end else if (capture) begin
       sequencer_register <= {1'b0, pass_all, done_all, start_all};
     end else if (shift) begin
       sequencer_register <= {sib_shift[NUM_RANKS-1], sequencer_register[3:1]};
+    end
+  end
+
+  // Start bits
+  // Each start bit crosses into the core alone, through one synchronizer, so
+  // it must itself be low whenever the Test-Logic-Reset indication is high: it
+  // clears at the edge that enters Test-Logic-Reset, together with the
+  // indication's rise, and an update can set it only after the TAP has left.
+  always_ff @(posedge tck) begin
+    if (test_logic_reset || test_logic_reset_next) begin
+      partition_start <= '0;
+      start_all <= 1'b0;
     end else if (update) begin
+      for (int k = 0; k < NUM_RANKS; k++) begin
+        if (sib_open[k]) begin
+          partition_start[k] <= partition_register[k][0];
+        end
+      end
       start_all <= sequencer_register[0];
     end
   end
