@@ -84,7 +84,8 @@ moderate when the plan would fail a target or a check but no data is at risk.
        A partition that leaves reset after the hub can drop a beat sent in the
        first cycle after reset, and that pair then runs on one credit.
      - core_rst_n is a link reset for both partners.
-       The engine ignores ingress valid until its first credit.
+       The engine ignores ingress valid up to and including the edge at which
+       its first credit is high.
        Parser credits start at zero and are loaded by the pops that each
        partition sends after its own reset.
      - message model, +test=resets

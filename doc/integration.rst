@@ -63,8 +63,10 @@ What the chip must provide
 ==========================
 
 * Link partners that reset with core_rst_n and are counting credits by the
-  engine's first credit pulse, which comes in the 68th core_clk cycle after
-  core_rst_n is released.
+  engine's first credit.
+  Counting the first core_clk edge that samples core_rst_n high as edge 1,
+  ingress{n}_credit is first high at edge 69, and ingress{n}_valid is ignored
+  up to and including edge 69.
   A partner may send only with a credit and must keep the sequence rules of
   the interface document (section Ingress link).
   Its first beat after reset must belong to the collective that it means to
@@ -73,7 +75,7 @@ What the chip must provide
   next core reset.
 * A TAP reset after every core reset before BIST is started from the TAP, as
   the Taupo-A2A interface document, section Core side rules, requires.
-  A start without it is ignored.
+  A start without it may be lost.
 * A register host that waits for reg_ack before its next request, and that
   makes no request in the first two cfg_clk cycles after cfg_rst_n is released.
 * cfg_clk and tck held low, and core_rst_n and cfg_rst_n held high, during scan

@@ -62,13 +62,15 @@ Each cycle in which ingress{n}_credit is high gives the partner one credit.
 
 After core reset the engine waits 64 core_clk cycles (the credit hold-off) and
 then sends 4 credits on consecutive cycles, one for each FIFO entry.
-Counting the first core_clk edge that samples core_rst_n high as edge 1, the
-first credit pulse is at the pin in the 68th cycle after release (2 synchronizer
-stages, 1 reset tree register, 64 hold-off cycles and the credit register).
+Counting the first core_clk edge that samples core_rst_n high as edge 1,
+ingress{n}_credit is first high at edge 69, after 2 synchronizer stages, 1
+reset tree register, 64 hold-off cycles and the credit register.
 The link partner must be counting credits by then.
 ingress{n}_valid is ignored, neither captured nor counted, up to and including
-the cycle of the first credit pulse, so a partner that holds valid high through
-reset release causes no drop.
+edge 69, so a partner that holds valid high through reset release causes no
+drop.
+For example, a beat at edge 69 is ignored and a beat at edge 70 is the first
+that the parser takes.
 
 After that the engine sends one credit for every beat that leaves its FIFO (or
 passes it by) and for every beat that the sequence check drops.
@@ -203,6 +205,11 @@ In BIST_RESULT p the fail bit of a macro is at index bank x 3 + 0 for its low
 data macro, + 1 for its high data macro and + 2 for its check macro.
 Bit 16 is high once a run has ended in partition p.
 The fail bits read 0 while bit 16 is low.
+After a start, STATUS bits 2 and 3 and BIST_RESULT can still show the previous
+run until the partitions' cleared done has come back through the band relays.
+They are current whenever STATUS bit 1 is low.
+For example, STATUS read just after a start_all that follows a passing run can
+return 0xF.
 Core reset clears every BIST_RESULT and STATUS bits 1 to 3.
 
 TAP
@@ -366,14 +373,20 @@ Register accesses behave as follows:
   It was performed before the reset, so the reset may clear its effect (a
   SCRATCH write acknowledged in that window reads 0 afterwards).
 
-cfg reset alone abandons an outstanding access without reg_ack.
+cfg_rst_n passes a two-flop synchronizer, so the cfg half enters reset at the
+third cfg_clk edge that samples cfg_rst_n low, as the core does.
+cfg reset alone abandons, without reg_ack, an access still outstanding at that
+edge.
+An access that completes earlier gets its reg_ack, which can be high at any of
+the first three edges that sample cfg_rst_n low.
 If the core half had already copied that access it is still performed, so a
 write outstanding at cfg reset may or may not take effect.
 Reads have no side effects.
 Core registers are not changed by a cfg reset.
 
-TAP reset alone clears the TAP and the network, selects IDCODE and never starts
-a run.
+TAP reset alone clears the TAP and the network and selects IDCODE.
+It starts no run of its own, but a TAP reset begun in a DR scan passes
+Update-DR, which updates the start bits as any scan does.
 A run in progress goes on to its end, and BIST results in the core are kept.
 
 No port accepts a transfer while the logic behind it is in reset.
@@ -382,11 +395,11 @@ The first transfer after each reset is taken as follows.
 =================  ============================================================================================================
 Port               Around its reset
 =================  ============================================================================================================
-ingress{n}_credit  low from core reset until the first credit, in the 68th cycle after release
-ingress{n}_valid   ignored from core reset up to and including the cycle of the first credit
+ingress{n}_credit  low from core reset, first high at edge 69 (edges counted as in Ingress link)
+ingress{n}_valid   ignored from core reset up to and including edge 69
 egress{n}_valid    low from core reset until a column has been written and drained
 egress{n}_ready    has no effect while egress{n}_valid is low
-reg_ack            low during cfg reset, and low during core reset while an access waits
+reg_ack            low from the fourth cfg_clk edge that samples cfg_rst_n low, and during core reset while an access waits
 reg_rdata          0 whenever reg_ack is low
 reg_req            ignored during cfg reset and at the first two cfg_clk edges that sample cfg_rst_n high, taken from the third
 tms, tdi           the TAP reset is made by tms itself, and a scan can follow at once
@@ -402,9 +415,9 @@ Cases inside a partition matter at the ports only through the order and
 content of the egress beats, which the rules of the Egress link section fix in
 every case.
 
-====================================================  =========================================================================================
+====================================================  =================================================================================================================================
 Case                                                  Outcome
-====================================================  =========================================================================================
+====================================================  =================================================================================================================================
 several sources miss on one new ID in one cycle       one slot is opened, and every beat of that ID joins it in that cycle
 misses on two new IDs in one partition and cycle      the ID of the lowest-numbered source is allocated, the others retry two cycles later
 several beats target one bank in one cycle            round-robin grant from the source after the last one granted, the others retry
@@ -418,7 +431,7 @@ register read of a counter near an event              free, the event may or may
 event on a counter at 0xFFFF                          the counter stays at 0xFFFF
 reg_req while an access is pending                    ignored
 register access while the core is in reset            waits, is performed once after core reset ends, then reg_ack
-cfg reset with an access outstanding                  no reg_ack, and a write may or may not take effect
+cfg reset with an access outstanding                  reg_ack only if the access completes by the third cfg_clk edge that samples cfg_rst_n low, and a write may or may not take effect
 BIST start during traffic                             the run waits until the open columns have completed and drained, see below
 start_all and a partition start in one update         one run in each chosen partition
 a start while that partition's run is pending or on   ignored
@@ -427,11 +440,11 @@ a start bit high when core reset ends                 no run
 TAP reset during a run                                the run goes on, results are kept
 core reset during a run                               the run is abandoned, results read 0
 a beat with no credit and no free FIFO entry          dropped and counted, no credit returned, later beats of the link dropped until core reset
-a beat before the first credit after core reset       ignored, not counted
+a beat up to edge 69 after core reset                 ignored, not counted
 a beat that fails the sequence check                  dropped and counted, its credit is returned
 a credit for a leaving beat and a dropped beat        two pulses in consecutive cycles
 egress_ready low with a beat waiting                  the beat is held with valid high and unchanged
-====================================================  =========================================================================================
+====================================================  =================================================================================================================================
 
 When BIST is started during traffic, the allocator opens no new column, and new
 collectives wait in the input buffers while their credits run out.
@@ -455,9 +468,9 @@ register's input multiplexer for egress_ready, and every west or east output
 comes straight from a flop.
 The other spine_header bits are not used.
 
-===============  ===  =====  ====  ===============================================================
+===============  ===  =====  ====  ===============================================================================================================
 Port             Dir  Width  Edge  Function
-===============  ===  =====  ====  ===============================================================
+===============  ===  =====  ====  ===============================================================================================================
 core_clk         in   1      S     clock, driven early by the partition's insertion delay
 rst_n            in   1      S     synchronous reset, active low, registered at the top
 rank             in   3      S     the partition's destination rank, tied at the top
@@ -472,14 +485,14 @@ egress_error     out  1      E     as egress{n}_error
 egress_ready     in   1      E     as egress{n}_ready
 bist_start       in   1      S     one-cycle pulse, starts a run
 bist_done        out  1      S     low from bist_start or reset until the run ends
-bist_fail        out  12     S     fail bit per macro, 0 until bist_done is high
+bist_fail        out  12     S     fail bit per macro, cleared with bist_done by bist_start, may rise during the run, final once bist_done is high
 ecc_corrected    out  1      S     one-cycle pulse per drained beat with a corrected error
 ecc_uncorrected  out  1      S     one-cycle pulse per drained beat with an uncorrectable error
 scan_mode        in   1      S     scan mode, holds the macros' chip enables off
 scan_en          in   1      S     scan enable
 scan_in          in   6      S     chain inputs
 scan_out         out  6      S     chain outputs
-===============  ===  =====  ====  ===============================================================
+===============  ===  =====  ====  ===============================================================================================================
 
 bist_fail is 3 x NUM_BANKS bits wide, 12 at the default of 4 banks.
 spine_data is meaningful only where spine_valid is high, because the parser's

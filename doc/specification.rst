@@ -202,6 +202,8 @@ returns can put the next beat there.
 The partition grants the beat three cycles later and raises its pop in the
 next cycle, and the pop then passes the parser's pop register and its credit
 count.
+A beat that arrives one cycle behind another of its source is granted two
+cycles after it, because only the head entry of a source is looked up.
 A far partition adds the hub register each way, 9 cycles.
 One pair alone therefore carries at most 2 beats in 7 or 9 cycles (0.29 or
 0.22 beat a cycle).
@@ -471,7 +473,8 @@ The cfg half raises a request only while it sees the core out of reset and the
 previous acknowledge low.
 An access that is outstanding when core reset arrives, or that is made while the
 core is in reset, therefore waits and is performed once after core reset ends.
-An access outstanding at cfg reset is abandoned without reg_ack.
+An access still outstanding when the cfg half enters reset is abandoned
+without reg_ack (see Resets).
 
 Test
 ====
@@ -692,11 +695,13 @@ The 32-cycle minimum covers the synchronizer and the tree, and it is longer than
 5 cfg_clk cycles (32 x 0.714 ns = 22.8 ns against 20 ns), so the register port's
 cfg half sees every core reset through its own two-flop synchronizer.
 
-cfg_rst_n passes a two-flop synchronizer in the muxed cfg_clk.
+cfg_rst_n passes a two-flop synchronizer in the muxed cfg_clk, so the cfg half
+enters reset at the third cfg_clk edge that samples cfg_rst_n low and leaves it
+at the third edge that samples it high.
 Its 4 cycles (16 ns) are about 22 core cycles, enough for the core half to see
 it.
-reg_req is ignored at the first two cfg_clk edges that sample cfg_rst_n high and
-is taken from the third.
+reg_req is therefore ignored at the first two cfg_clk edges that sample
+cfg_rst_n high and is taken from the third.
 
 The TAP reaches Test-Logic-Reset from any state after five tck edges with TMS
 high.
@@ -714,14 +719,16 @@ alone.
 After release each partition pops every input buffer entry once, in the first
 two cycles, and the parsers start their 64-cycle credit hold-off.
 
-cfg reset alone abandons an outstanding access without reg_ack and leaves the
-core logic alone.
+cfg reset alone leaves the core logic alone.
+An access that has not completed by the third cfg_clk edge that samples
+cfg_rst_n low is abandoned without reg_ack, and reg_ack is low from the fourth.
 The core half completes an access that it has already copied and then drops its
 acknowledge.
 
 TAP reset alone clears the TAP and the 1687 network.
-It never starts BIST, a run in progress goes on, and the BIST results in the core
-are kept.
+A run in progress goes on, and the BIST results in the core are kept.
+A TAP reset starts no run of its own, but one begun in a DR scan passes
+Update-DR, which updates the start bits as any scan does.
 
 No port accepts a transfer while the logic behind it is in reset.
 No ingress credit is sent, ingress valid is ignored, egress valid is low, no pop
