@@ -22,7 +22,7 @@ uncertainty_ns = [0.008, 0.021]
 
 [[timing.clock]]
 name = "tck"
-modes = ["bist", "tap"]
+modes = ["func", "bist", "tap"]
 period_ns = 20.0
 uncertainty_ns = [0.008, 0.021]
 
@@ -46,7 +46,7 @@ output_ns = [0.0, 2.0]
 
 [[timing.port]]
 name = ["tms", "tdi", "tdo"]
-modes = ["bist", "tap"]
+modes = ["func", "bist", "tap"]
 input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
 
