@@ -101,7 +101,7 @@ test-steps: $(addprefix $(TEST_LOG)/,$(addsuffix .status,$(TEST_STEPS)))
 test-tools: tools-check
 
 test-function-partition:
-	signoff run signoff/a2a_partition.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(TEST_LOG)/signoff_partition_function
+	signoff run signoff/a2a_partition.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(TEST_LOG)/signoff_partition_function
 
 test-function-engine:
 	signoff run signoff/a2a_engine.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(TEST_LOG)/signoff_engine_function
