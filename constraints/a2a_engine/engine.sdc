@@ -51,7 +51,7 @@ set_input_delay {*}$core_io -max 2500 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$core_io -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$core_io -max 2500 [get_ports scan_out*]
 set_output_delay {*}$core_io -min 0 [get_ports scan_out*]
-if {$sdc_mode ne "shift"} {
+if {$sdc_mode ni {shift view}} {
     # The tester moves scan_in and strobes scan_out only while shifting, at the
     # 5 ns shift period, so outside shift mode these paths have seven core
     # periods (4,998 ps). The same paths are timed in one period in shift mode.

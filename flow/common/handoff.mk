@@ -1,5 +1,6 @@
-# Hand-off views of each routed level: Liberty per corner (one run each),
-# the abstract LEF, and the SDC of every mode with its port budgets resolved
+# Hand-off views of each routed level: Liberty per corner (one run each) from
+# the level's view constraints, the abstract LEF, and the SDC of every mode
+# with its port budgets resolved
 
 include tools/tools.mk
 
@@ -19,9 +20,9 @@ handoff_run = HANDOFF_DIR=$(abspath build/$(1)/handoff) HANDOFF_KIND=$(2) HANDOF
   $(call layout_step,flow/common/handoff.tcl,$(5))
 
 define handoff_level
-build/$(1)/handoff/$(1)_%.lib: build/$(1)/final.def flow/common/handoff.tcl
+build/$(1)/handoff/$(1)_%.lib: build/$(1)/final.def flow/common/handoff.tcl constraints/$(1)/view.sdc
 	@mkdir -p $$(@D)
-	$$(call handoff_run,$(1),views,$$*,func,$$(@D)/views_$$*.log)
+	$$(call handoff_run,$(1),views,$$*,view,$$(@D)/views_$$*.log)
 
 build/$(1)/handoff/$(1).lef: build/$(1)/handoff/$(1)_slow.lib
 	@test -f $$@

@@ -1,5 +1,8 @@
 # Hand-off views of a routed level: Liberty for one corner, the abstract LEF,
-# or the constraints of one mode with the port budgets resolved
+# or the constraints of one mode with the port budgets resolved. The Liberty
+# is written from the level's view constraints, which set no driving cell
+# (the model would count it into every arc) and no derate (the level above
+# applies its own), and leave scan_en free so that the scan arcs stay.
 
 source [file join [file dirname [info script]] platform.tcl]
 set out_dir $::env(HANDOFF_DIR)
@@ -23,12 +26,6 @@ foreach lib $::env(BLOCK_LIBS) {
 }
 read_def $::env(LEVEL_DEF)
 
-# The model would count the clock port's driving cell into every arc, so the
-# views are written with the SDC's set_driving_cell lines ignored.
-if {$::env(HANDOFF_KIND) eq "views"} {
-  rename set_driving_cell ignored_set_driving_cell
-  proc set_driving_cell {args} {}
-}
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
