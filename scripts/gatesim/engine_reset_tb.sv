@@ -1,6 +1,7 @@
 `timescale 1ns/1ps
 
-// No control output of the engine netlist is unknown after its resets
+// No control output of the engine netlist is unknown after its resets, with
+// traffic on every link
 module engine_reset_tb;
 
   `include "engine_dut.svh"
@@ -9,8 +10,12 @@ module engine_reset_tb;
   // Minimum reset lengths of the specification
   localparam int CORE_RESET_CYCLES = 32;
   localparam int CFG_RESET_CYCLES = 4;
-  localparam int IDLE_CORE_CYCLES = 400;
   localparam int READY_LOW_CYCLES = 150;
+  localparam int TRAFFIC_TIMEOUT_CYCLES = 30000;
+
+  // Three collectives from every source, in rotating order
+  localparam int MESSAGES = 3;
+  localparam int BEATS_PER_LINK = MESSAGES * 64;
 
   // Every output but the wide data buses (egress data and header, and scan_out,
   // which holds unloaded scan data); reg_rdata is included because it reads 0
@@ -64,9 +69,15 @@ module engine_reset_tb;
     end
   end
 
-  // Each reset at its minimum length, all from power-up
+  // Resets
+  string order = "tap_first";
+
   task automatic reset_core();
     repeat (CORE_RESET_CYCLES) @(negedge core_clk);
+    release_core();
+  endtask
+
+  task automatic release_core();
     core_rst_n = 1'b1;
     core_release = $realtime;
     for (int index = 0; index < 24; index++) check_from[index] = core_release;
@@ -88,6 +99,10 @@ module engine_reset_tb;
 
   task automatic reset_tap();
     tap_reset();
+    leave_tap_reset();
+  endtask
+
+  task automatic leave_tap_reset();
     tap_move(1'b0);
     tap_reset_done = $realtime;
     check_from[26] = tap_reset_done;
@@ -97,6 +112,39 @@ module engine_reset_tb;
     for (int link = 0; link < 8; link++) egress_ready[link] = $urandom_range(1);
   endtask
 
+  // Link partners
+  // Each counts credits from core reset release and spends one a cycle later.
+  bit traffic_on = 1'b0;
+  int credits [8];
+  int sent [8];
+  int received = 0;
+
+  function automatic logic [15:0] beat_header(int link, int index);
+    int position;
+    position = ((link + index % 64) % 8) * 8 + (index % 64) / 8;
+    return {7'(index / 64 + 1), 3'(link), 6'(position)};
+  endfunction
+
+  always @(negedge core_clk) begin
+    for (int link = 0; link < 8; link++) begin
+      ingress_valid[link] = 1'b0;
+      if (traffic_on && credits[link] > 0 && sent[link] < BEATS_PER_LINK) begin
+        ingress_valid[link] = 1'b1;
+        ingress_header[link] = beat_header(link, sent[link]);
+        ingress_data[link] = {8{$urandom()}};
+        credits[link]--;
+        sent[link]++;
+      end
+      if (core_rst_n === 1'b1 && ingress_credit[link] === 1'b1) credits[link]++;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    for (int link = 0; link < 8; link++) begin
+      if (egress_valid[link] === 1'b1 && egress_ready[link] === 1'b1) received++;
+    end
+  end
+
   initial begin
     logic [31:0] value;
     logic [MAX_SCAN_BITS-1:0] data_out;
@@ -105,25 +153,53 @@ module engine_reset_tb;
 
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+    void'($value$plusargs("order=%s", order));
+    foreach (credits[link]) begin
+      credits[link] = 0;
+      sent[link] = 0;
+    end
     core_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     tms = 1'b1;
     start_clocks(CORE_PERIOD_NS);
 
-    fork
-      reset_core();
-      reset_cfg();
-      reset_tap();
-    join
-    $display("core reset released at %0.1f ns, cfg reset at %0.1f ns, TAP in Run-Test/Idle at %0.1f ns",
-             core_release, cfg_release, tap_reset_done);
+    // TAP first: the TAP is held in Test-Logic-Reset until core reset has
+    // ended. Core first: all three resets at their minimum lengths from
+    // power-up, so core reset ends while the TAP is still unknown.
+    if (order == "tap_first") begin
+      fork
+        reset_cfg();
+        begin
+          fork
+            repeat (CORE_RESET_CYCLES) @(negedge core_clk);
+            tap_reset();
+          join
+          @(negedge core_clk);
+          release_core();
+          leave_tap_reset();
+        end
+      join
+    end else if (order == "core_first") begin
+      fork
+        reset_core();
+        reset_cfg();
+        reset_tap();
+      join
+    end else begin
+      fail($sformatf("unknown reset order %s", order));
+    end
+    $display("reset order %s: core reset released at %0.1f ns, cfg reset at %0.1f ns, TAP in Run-Test/Idle at %0.1f ns",
+             order, core_release, cfg_release, tap_reset_done);
 
-    // Idle links, egress ready low and then random
+    // Traffic on every link, egress ready low and then random
+    traffic_on = 1'b1;
     repeat (READY_LOW_CYCLES) @(negedge core_clk);
-    repeat (IDLE_CORE_CYCLES - READY_LOW_CYCLES) begin
+    for (int cycle = 0; received < 8 * BEATS_PER_LINK && cycle < TRAFFIC_TIMEOUT_CYCLES; cycle++) begin
       @(negedge core_clk);
       random_ready();
     end
+    $display("traffic: %0d of %0d beats delivered at %0.1f ns", received, 8 * BEATS_PER_LINK, $realtime);
+    if (received != 8 * BEATS_PER_LINK) fail($sformatf("%0d of %0d beats delivered", received, 8 * BEATS_PER_LINK));
 
     // One register read and one IDCODE read, so that the ports are seen working
     reg_read(ADDRESS_ID, value);
