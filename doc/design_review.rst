@@ -10,8 +10,9 @@ Only faults that could be shown with a failing case were kept.
 DR-01 to DR-13 came from that review.
 DR-14 to DR-18 came from a second reading of the plan against the requirements,
 DR-19 to DR-26 from writing the specification against the RTL as built, and
-DR-27 onwards from the first placements of both levels (runs P1 and E1 of the
-run table).
+DR-27 to DR-34 from the first placements of both levels (runs P1 and E1 of
+the run table), and DR-35 from a reading of the tck domain's crossings into
+the core once both levels were routed.
 Every fix below is in the specification.
 
 Testbench runs are named by their plusarg (+test=NAME), and every one of them
@@ -422,6 +423,23 @@ moderate when the plan would fail a target or a check but no data is at risk.
        now just east of the band. The top is routed with that overflow, and
        its detailed route ends with violations.
      - the top's global route, run E5
+   * - DR-35
+     - serious
+     - The start bits and the Test-Logic-Reset indication crossed into
+       core_clk through separate synchronizers, and the sequencer masked the
+       start bits with the indication after the crossing. A TAP reset that
+       spends one tck cycle in Test-Logic-Reset (the usual reset begun in
+       Capture-IR, Shift-IR, Pause-IR, Capture-DR, Shift-DR or Pause-DR)
+       drops the indication and a high start bit at one tck edge. With the
+       indication's crossing a core cycle faster, which the constraints allow,
+       the core saw a rising start with the arm flag just set, and every
+       partition ran BIST.
+     - The network clears the start bits at the tck edge that enters
+       Test-Logic-Reset, and the sequencer takes each start bit alone, so no
+       two signals that crossed separately are combined.
+     - +test=tap_random (the usual TAP reset from each of those six states,
+       start_all high), run by make crossing-skew with the start bits' and
+       then the indication's synchronizers a core cycle late
 
 The DR-14 case needs a write granted to a bank in the last cycle before the
 drain reserves it, for another live column of that bank.

@@ -5,11 +5,9 @@ Taupo-A2A integration notes
 The engine is one hard block, a2a_engine, with a die of 393.98 x 1,088.64 um
 and eight copies of the hardened partition a2a_partition inside.
 The switch places four engines, one for each group of eight ranks.
-Both levels are placed at full size (see the run table), but nothing is routed
-yet.
-The figures on size, timing and power below are therefore planned figures, the
-routed views do not exist yet, and the figures that need the routed layout are
-listed at the end.
+Both levels are routed at full size, and the hand-off views below are written
+from the routed layouts (the run table names the runs and what is still open).
+Figures on size, timing and power below that name no run are planned figures.
 
 Clocks
 ======
@@ -203,9 +201,15 @@ make engine-views writes the partition's abstract and its Liberty models at the
 three corners, which the top's own layout reads.
 The final files are written by the routed flow of each level, and make
 handoff writes the hand-off views of both levels from the routed layouts into
-build/LEVEL/handoff/: Liberty at each corner (each in a run of its own, from
-an SDC without its driving-cell lines), the abstract LEF, and the SDC of each
-mode with its port budgets resolved. The partition's abstract covers M1 to M6
+build/LEVEL/handoff/: Liberty at each corner, the abstract LEF, and the SDC of
+each mode with its port budgets resolved.
+Each Liberty file is written in a run of its own from the level's view
+constraints (view.sdc), which set no driving cell and no derate, because the
+chip applies its own on-chip variation, and hold scan_mode at 0 but leave
+scan_en free.
+The Liberty therefore holds the mission arcs with plain delays and also the
+scan arcs (scan_en, scan_in and scan_out), so that the chip can time shift
+through the scan ports. The partition's abstract covers M1 to M6
 from its outline exactly (0 to 280.8 um by 0 to 125 um): its rows start one
 row above the south edge, so no shape of it reaches below the edge, and the
 top reaches the south pins on M5 from below.
@@ -225,8 +229,8 @@ Netlist            build/a2a_partition/final.v, and final_pg.v      build/a2a_en
                                                                     a2a_partition
 SPEF               build/a2a_partition/final_CORNER.spef            build/a2a_engine/final_CORNER.spef
 SDC                constraints/a2a_partition/MODE.sdc for func,     constraints/a2a_engine/MODE.sdc for func,
-                   shift, capture and bist, and view.sdc for its    shift, capture, bist and tap
-                   timing views
+                   shift, capture and bist, and view.sdc for its    shift, capture, bist and tap, and view.sdc
+                   timing views                                     for its timing views
 Scan chain lists   build/a2a_partition/scan_chains.txt              build/a2a_engine/scan_chains.txt
 =================  ===============================================  ===============================================
 
@@ -287,7 +291,5 @@ These figures and files depend on the routed layout and are not given yet:
 * Pin positions, from the engine's abstract.
 * Engine power in the rated workload and in the BIST load case, and the static
   IR drop of each rail at both levels.
-* The engine's own abstract and Liberty views, their file names and the make
-  target that writes them and the final files.
 * Chain lengths, lockup latches and inversions after the final stitch.
 * A copy of each mode's SDC that reads without the sign-off installation.

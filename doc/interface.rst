@@ -319,8 +319,9 @@ The core acts on the network only in these ways:
 * A run starts only on a rising edge of a synchronized start bit.
   Core reset sets the edge detector's history to 1, so a bit that is already
   high when core reset ends starts nothing.
-* While the TAP is in Test-Logic-Reset every start bit reads as 0 in the core,
-  so the start bits that a TAP reset clears start nothing.
+* Every start bit is cleared at the tck edge that enters Test-Logic-Reset and
+  reaches the core through a synchronizer of its own, so the start bits that a
+  TAP reset clears start nothing.
 * An edge starts a run only if the core's arm flag is set.
   Core reset clears the flag, and it is set once the core has seen the
   synchronized Test-Logic-Reset indication.

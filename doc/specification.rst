@@ -597,9 +597,13 @@ Three rules keep such a state from acting on the core:
 * A run starts only on a rising edge of a synchronized start bit.
   Each edge detector's history flop is set high by core reset, so a start bit
   that is already high after reset is not an edge.
-* While the synchronized Test-Logic-Reset indication is high every start bit
-  reads as 0 in the core.
-  The falling start bits of a TAP reset therefore start nothing.
+* The network clears every start bit at the tck edge that enters
+  Test-Logic-Reset, the edge at which the Test-Logic-Reset indication rises,
+  so no start bit is high while the TAP is in Test-Logic-Reset.
+  Each start bit reaches the core through a synchronizer of its own and is
+  never combined there with the separately synchronized indication, so the
+  falling start bits of a TAP reset start nothing whichever crossing is
+  faster.
 * An edge starts BIST only if the core-domain arm flag is set.
   Core reset clears the flag, and it is set once the synchronized
   Test-Logic-Reset indication is seen high.
@@ -736,11 +740,22 @@ is sent, reg_ack is low and reg_req is ignored.
 The behaviour of each port around each reset is listed in the Taupo-A2A
 interface document.
 
-In a four-state simulation no value on the ingress credits, reg_ack,
-reg_rdata, spine valid, spine pop or the reset tree may be unknown after core
-and cfg reset.
-bist_start and tdo become known only once the TAP has been reset as well,
-because until then the arm flag follows the unknown tck state.
+A four-state simulation from an unknown state shows no unknown control value
+only if the TAP is reset before core reset ends.
+With TMS held high for five tck edges or more while core_rst_n is still low,
+and cfg reset at any time, no value on the ingress credits, egress valid and
+error, reg_ack, reg_rdata, spine valid, spine pop, bist_start or the reset tree
+is unknown after the resets, with traffic on every link, and tdo is known from
+the TAP reset on.
+If core reset ends first, the start bits and the arm flag follow the unknown
+tck state until the TAP is reset, so bist_start is unknown meanwhile.
+The partitions' BIST state takes that unknown and keeps it after the TAP reset,
+so in the netlists the ingress credits, egress valid and egress error become
+unknown as soon as beats arrive and stay unknown, and no beat is delivered.
+reg_ack, reg_rdata and tdo stay known in both orders.
+In silicon the unknown stands for a fixed power-up value, from which no run can
+start, so the second order is a limit of the four-state model of the unreset
+tck domain and not a fault of the design.
 
 Floorplan
 =========
