@@ -482,3 +482,92 @@ again in capture mode at the TAP's state[1] (E16: -39.0 ps). A partial
 sign-off run on it (--only crossings,slack, -j 4, beside the end of S9)
 passed crossings, whose only failing item was the pending row that S9 had
 called for. Sign-off slack on E17 read setup at SS -5.6 ps in func, bist and tap (20 ends, parser 4's read pointer into its beat_data) and -48.8 ps in capture (30 ends, tms into the TAP's state[1]), every hold met (+3.2 ps). No whole run has been made on E17.
+
+Run E18 (commit 675de58)
+------------------------
+
+E18 is the flow of commit 436e5f7 on the RTL of commit 675de58, in which the
+1687 network clears its start bits at the tck edge that enters
+Test-Logic-Reset and the BIST sequencer takes each start bit through its own
+synchronizer alone. It was built from synthesis on a new machine of the same
+kind (40,746 cells, 18,414 registers; synthesis to GDS in about 40 minutes at
+6 threads), beside the partition's rebuild and its whole run S11. It routed
+with no router marker (673,426 instances, 70% utilization), and the route
+step's repair ended at +1.9 ps against the budgets with their margins.
+
+The mend brings tms into the start bits' D logic, since they now clear at
+the edge that enters Test-Logic-Reset. In capture mode those flops take
+core_clk through the tck clock mux and tms has one core period less its
+357 ps budget, and they stand about 410 um from the tms pin (placement times
+func mode alone), so the tms path to them is wire-bound like the one to the
+TAP's state flops: at the clock-tree step it read -240 ps, and sign-off
+reads -107.4 ps at partition_start[3] after the routed repair::
+
+   tms (in)                                      0.9838
+   rebuffer35625/Y (BUFx12f_ASAP7_75t_L)          1.1812   (five buffers, fanout 9)
+   _062680_/Y (AO332x2_ASAP7_75t_SL)              1.2696
+   u_ijtag_network.partition_start[3]/D           1.3215   required 1.2141, slack -0.1074
+
+Synthesis mixes tms into the state decode at the first gate; writing the
+next Test-Logic-Reset value as tms and a decode of registers (a trial
+synthesis, not laid out) still left 7 gates between tms and the start bits,
+against 9, so E18 keeps the plain form.
+
+Sign-off slack on E18 (whole run S12, the same as a partial run --only
+slack,crossings made first): setup at SS -27.7 ps in func, bist and tap (962
+ends, 14.73 ns in all, ingress2_data[96] into u_parser2.in_entry[96]) and
+-123.4 ps in capture (1,042 ends, reg_req into the register port's
+pending_wdata), every hold met (+5.6 ps). The func misses are the ingress
+inputs' hold buffers: the path from ingress2_data[96] passes an input buffer
+and three delay cells (HB3, HB3, HB2, 220 ps at SS) that the clock-tree
+step's hold repair put in, and on the routed layout its hold slack at FF is
++35.7 ps with them, so one delay cell fewer would meet both checks:
+
+==============================================  ==========  ==========
+ingress2_data[96] into u_parser2.in_entry[96]   SS setup    FF hold
+==============================================  ==========  ==========
+E18 as routed                                   -27.7 ps    +35.7 ps
+without the last delay cell (HB2), estimated    +15.5 ps    +15.0 ps
+==============================================  ==========  ==========
+
+The estimate takes the HB2 cell's delay out (43.2 ps at SS, 20.7 ps at FF)
+and ignores the change of load.
+
+E17 read -5.6 ps in func (20 ends) and -48.8 ps in capture (30 ends, tms
+into state[1]). The capture misses at the register port are no part of this
+change: its RTL is unchanged, and they follow where placement puts those
+flops. No ECO stage for these misses was written in this change.
+
+Whole runs S11 and S12
+----------------------
+
+The partition's whole run S11 (commit 675de58, -j 8) was made first, in the
+top's build folder, beside E18's flow: SIGNOFF PASS, 27 checks, with S3's
+figures (setup +6.3 ps, hold +5.7 ps), mutants passing with two survivors
+of the partition's draw.
+
+The top's whole run S12 on E18 (commit 9486e84, -j 12, 151 minutes, with
+the hand-off views and the own checks beside it) ended in SIGNOFF FAIL with
+25 checks passed. drc passed every judged rule (80 minutes), and lvs,
+routing, crossings (18 of 18), gatesim, equiv, rtl, mutants, coverage,
+bench (17 of 17, tap_random with its six TAP resets), power (1,010.1 mW),
+electrical, corners, sdc, exceptions and constrained passed. Slack, ir and
+clocks were open under their rows: slack as above, ir at 3.75% VDD and
+3.98% VSS at partition 5's centre as on every top since E11, and clocks on
+the TAP's tdo flop in capture mode (37.6 ps at TT and 42.2 ps at FF from the
+port registers' mean, against 35.7 ps; E16 read 48.3 and 53.9 ps). levels
+failed only on its pending row, which S9 had left: with S11's report in the
+build it found nothing to fail. The row is removed, and levels run alone
+(--only levels) then passes. With that row gone S12's verdict would have
+been SIGNOFF OPEN.
+
+=====================  ==============  ==============  ==============
+Top                    S9 on E16       E17 (partial)   S12 on E18
+=====================  ==============  ==============  ==============
+setup, func            -10.2 ps        -5.6 ps         -27.7 ps
+setup, capture         -42.2 ps        -48.8 ps        -123.4 ps
+hold, every mode       +1.2 ps         +3.2 ps         +5.6 ps
+crossings              FAIL            pass            pass
+levels                 FAIL            not run         pass alone
+checks passed          20              --              25
+=====================  ==============  ==============  ==============

@@ -119,3 +119,48 @@ flat-timing-slow              FAIL      setup -42.8 ps, spine link 4 into partit
 flat-timing-fast              PASS      setup +147.6 ps, hold +5.7 ps
 cell-share                    FAIL      hold buffers 9.61% of the top's cell area
 ============================  ========  =================================================
+
+Crossing skew of the 1687 start bits
+------------------------------------
+
+make crossing-skew runs the engine bench's tap_random test with a simulation
+model of the synchronizer (scripts/crossing_skew/a2a_synchronizer.sv) that
+passes its input a core cycle late in the instances that +synchronizer_late
+names, once for the start bits' synchronizers and once for the
+Test-Logic-Reset indication's. tap_random ends with the usual TAP reset
+(five edges with TMS high, one low) begun in Capture-IR, Shift-IR, Pause-IR,
+Capture-DR, Shift-DR and Pause-DR, each with start_all high after a passing
+run, and expects STATUS 0xD a few hundred cycles later.
+
+On the RTL of commit 9f9950e, where the sequencer masked the start bits with
+the separately synchronized indication, the start bits' late case failed in
+all six states::
+
+   error: 20163.3 ns, cycle 28240: STATUS after the TAP reset from SHIFT_IR: register 008 reads 00000003, expected 0000000d
+   BENCH FAIL: 6 errors in test tap_random
+
+With equal latencies that RTL passed. On commit 675de58 both late cases pass
+(46,279 cycles each), and so do the bench's bist, registers, resets and
+single tests.
+
+Run E18's own checks
+--------------------
+
+============================  ========  =================================================
+Check                         Verdict   Figure
+============================  ========  =================================================
+gatesim (scan, reset, BIST)   PASS      56 chains, 27 outputs known with 1,536 beats
+                                        delivered, 96 macros; five bad inputs fail
+clock-tree-partition          PASS      core_clk skew 37.8 ps (SS), 27.4 ps (FF)
+clock-tree-engine             PASS      core_clk skew 41.5 ps (SS), 28.6 ps (FF),
+                                        partitions -17.1 to +6.4 ps (SS)
+flat-timing-slow              FAIL      setup -35.0 ps, ingress1_data[223] into parser 1
+flat-timing-fast              PASS      setup +139.3 ps, hold +5.7 ps
+cell-share                    FAIL      hold buffers 8.32% of the top's cell area
+ir-summary                    FAIL      top's east-column cells 4.16% VDD, 3.44% VSS
+============================  ========  =================================================
+
+The four-state reset check with +order=core_first (core reset ending before
+the TAP is reset) fails on E18's netlist as described in the gate-level
+checks' README: ingress credits unknown from 140.7 ns, egress valid and error
+from 149.3 ns, no beat delivered.

@@ -44,4 +44,8 @@ Commit     Change                                                      Reason
 eb1d784    the write path's collision assertion waits until its reset  failing test: sign-off's gate-level runs of the top failed
            has been seen low (simulation only, outside synthesis)      24 of 24 at time 0, the partitions' resets reading high on
                                                                        random start values before any reset reached them
+675de58    the 1687 network clears its start bits at the tck edge      functional fault (design review DR-35): a TAP reset with a
+           that enters Test-Logic-Reset, and the BIST sequencer takes  start bit high could start BIST when the Test-Logic-Reset
+           each start bit through its own synchronizer alone           indication's crossing was a core cycle faster than the
+                                                                       start bit's; top only, the partition's RTL is unchanged
 =========  ==========================================================  ===========================================================
