@@ -515,6 +515,21 @@ tests). The tests reach the macros through a small hook package in each
 behavioural macro model, since the bench names no instance inside the
 design.
 
+The partition's draw leaves two survivors in its control draw, which still
+passes (whole run S11; CI now runs this draw at every landing). Survivor 109
+holds '~beat_error' at 1 in the ECC decoder's corrected-beat pulse, so a beat
+with a corrected word and an uncorrectable one would count in both ECC
+registers. The specification says such a beat counts only as uncorrectable,
+and no test plants a single-bit and a double-bit error in one beat: the test
+is owed. Survivor 110 holds lose_slot at 0 in source 3's input buffer, so a
+resolved head keeps a slot that has been released. By reasoning, not proof,
+no slot that a head holds is ever released. A slot is released when its
+column has taken all 64 beats and drained, and a head resolved to it would be
+a second copy of one of those beats, which the parsers' sequence check keeps
+from the partitions. The table clear at the end of a BIST run releases every
+slot, but by then allocation has been held until every open column drained,
+so no slot is open for a head to hold.
+
 Weaknesses found in the routed runs
 -----------------------------------
 

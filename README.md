@@ -47,6 +47,7 @@ Open, and listed with figures in `signoff/pending`, `doc/design_review.rst` and 
 - CI takes far longer than its 30-minute aim (9,751 s on the last landing), since both levels go through detailed routing at full size; the partition's mutants run in the function lane beside the flows.
 - The TAP's tdo flop is not scanned, since shift mode's scan_en budget ends at its falling sampling edge (`doc/scan.rst`); the plan asks for every flop on a chain.
 - Lockup latches at the top only between clock roots (DR-33).
+- Two mutants of the partition's control draw survive (109 and 110, design review, Weaknesses found by mutation); the draw passes, but the test for 109 (a beat with a corrected and an uncorrectable word counts only as uncorrectable) is owed.
 
 ## Building and testing
 
