@@ -55,12 +55,13 @@ The project needs the installed sign-off command `signoff` (the project's sign-o
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI checks: sign-off's lock, design, bench, mutant and coverage checks, latency, both levels to GDS, the early and the layout sign-off checks on each level, the floorplan check, equivalence, and the project's own checks, each with its failing input |
+| `make test` | the CI checks: sign-off's lock, design, bench, mutant and coverage checks at both levels, latency, the crossing-skew check, both levels to GDS, the early and the layout sign-off checks on each level, the floorplan check, equivalence, and the project's own checks, each with its failing input |
 | `make signoff` | both levels from the RTL to GDS, the whole sign-off run of each level (recorded in `runs/signoff.csv`), and the project's own checks |
 | `make partition`, `make engine` | one level to GDS, with its pictures |
 | `make handoff` | the hand-off views of each level: Liberty per corner, LEF, SDC per mode (GDS, netlist and SPEF per corner are `build/LEVEL/final.*`) |
 | `make model` | the two protocol models (outside CI, about six minutes) |
 | `make latency` | ingress and egress latency in simulation |
+| `make crossing-skew` | the TAP tests with the start bits' or the Test-Logic-Reset indication's synchronizers a core cycle late, in simulation |
 
 `make test` prints a line for each step. A step that fails while `signoff/pending` lists it under the step's name (a key without a colon, the project's own checks) reads "listed" and does not fail CI; a listed step that passes fails it, so the list cannot go stale. The sign-off command judges its own rows (keys with a colon) the same way.
 
