@@ -183,3 +183,26 @@ hand, on E13's build with the line that the new stitching step writes
 (appended to a copy of the chains file, since the layout is unchanged): all
 four pass, the unchanged file still fails the floorplan check as above, and
 the bad inputs fail as they must. CI has not been run on commit 931bff2.
+
+Function lane on commit 411643d, by hand
+----------------------------------------
+
+The CI function lane was run by hand in the main build folder, one step
+after another (make build/test/crossing-skew.status, which waits for the
+steps before it in its lane), beside nothing else:
+
+=====================  ======  ========  ============================================================
+Step                   Result  Time (s)  What it showed
+=====================  ======  ========  ============================================================
+tools                  pass    --        every tool installed
+function-partition     pass    391       lock, design, bench (15 items), coverage, and now mutants
+                                         (the partition's draw passes, survivors 109 and 110)
+function-engine        pass    899       lock, design, bench, mutants, coverage
+latency                pass    1         8 far, 7 near, 5 egress cycles
+crossing-skew          pass    10        tap_random with either crossing a core cycle late
+=====================  ======  ========  ============================================================
+
+The partition's mutants add about 6.5 minutes at -j 4 to a lane that runs
+beside the two flows, which take far longer, so the whole CI run should take
+about as long as the last landing's (9,751 s). The flow, layout, early and
+own-check lanes were not run by hand on this commit.
