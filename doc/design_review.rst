@@ -515,13 +515,17 @@ tests). The tests reach the macros through a small hook package in each
 behavioural macro model, since the bench names no instance inside the
 design.
 
-The partition's draw leaves two survivors in its control draw, which still
-passes (whole run S11; CI now runs this draw at every landing). Survivor 109
-holds '~beat_error' at 1 in the ECC decoder's corrected-beat pulse, so a beat
-with a corrected word and an uncorrectable one would count in both ECC
-registers. The specification says such a beat counts only as uncorrectable,
-and no test plants a single-bit and a double-bit error in one beat: the test
-is owed. Survivor 110 holds lose_slot at 0 in source 3's input buffer, so a
+The partition's control draw left two survivors in whole run S11 (the draw
+passes, and CI now runs it at every landing). Survivor 109 holds
+'~beat_error' at 1 in the ECC decoder's corrected-beat pulse, so a beat with
+a corrected word and an uncorrectable one would count in both ECC registers,
+where the specification counts it only as uncorrectable. The registers test
+now ends with one collective in which cells stuck at 1 in every bank give
+each partition 32 beats with a corrected word alone and 32 with a corrected
+and an uncorrectable word, and it expects 32 in each ECC register. The
+mutant, applied to the module by hand, fails it in all eight partitions, and
+the draw on that commit (run S13, --only lock,design,bench,mutants,coverage)
+leaves 110 alone. Survivor 110 holds lose_slot at 0 in source 3's input buffer, so a
 resolved head keeps a slot that has been released. By reasoning, not proof,
 no slot that a head holds is ever released. A slot is released when its
 column has taken all 64 beats and drained, and a head resolved to it would be

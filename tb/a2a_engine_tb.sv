@@ -490,6 +490,8 @@ module a2a_engine_tb;
   function automatic void sink_step(int link);
     bit ready_next;
     bit valid_now;
+    bit expect_error;
+    bit matched;
     int offset;
     string message;
 
@@ -518,7 +520,16 @@ module a2a_engine_tb;
     held_data[link] = egress_data[link];
     held_error[link] = egress_error[link];
     if (valid_now && ready_next) begin
-      if (!model.egress(link, egress_header[link], egress_data[link], egress_error[link], message)) fail(message);
+      if (mixed_ecc_beats) begin
+        // Even chunk beats carry an uncorrectable word and are passed on as read
+        expect_error = (header_beat(egress_header[link]) % 2 == 0);
+        matched = model.egress(link, egress_header[link], egress_data[link], egress_error[link], message);
+        if (egress_error[link] !== expect_error) fail($sformatf("egress%0d: error flag %b at header %h, expected %b", link,
+                                                                 egress_error[link], egress_header[link], expect_error));
+        else if (!expect_error && !matched) fail(message);
+      end else if (!model.egress(link, egress_header[link], egress_data[link], egress_error[link], message)) begin
+        fail(message);
+      end
       received[link]++;
       if (first_transfer_cycle[link] < 0) first_transfer_cycle[link] = cycle + 1;
       last_transfer_cycle[link] = cycle + 1;
@@ -1715,6 +1726,63 @@ module a2a_engine_tb;
     wait_links_released();
     reg_expect(ADDRESS_STATUS, 32'h1, "STATUS after the hold-off");
     check_drop_counters("after core reset");
+
+    check_mixed_ecc_beats();
+  endtask
+
+  // A beat with a corrected word and an uncorrectable one counts only as
+  // uncorrectable. Cells stuck at 1 in every bank (bit 5 of word 0, bits 5
+  // and 6 of word 2) meet beats whose word 0 has a 0 at bit 5, and whose word
+  // 2 has 0s at bits 5 and 6 in even chunk beats and 1s in odd ones, so in
+  // each partition 32 beats are corrected alone and 32 have both kinds.
+  bit mixed_ecc_beats = 1'b0;
+
+  task automatic check_mixed_ecc_beats();
+    beat_queue_t beats;
+    id_t id;
+    int position;
+    bit even;
+    string what;
+    what = "beats with corrected and uncorrectable words";
+    set_sinks(READY_HIGH, 100);
+    set_senders(100, 1);
+    for (int partition = 0; partition < NUM_RANKS; partition++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int form = 0; form < 2; form++) begin
+          fakeram_256x128_hooks::stuck_ones[macro_name(partition, 3 * bank, form)] = 128'h20;
+          fakeram_256x128_hooks::stuck_ones[macro_name(partition, 3 * bank + 1, form)] = 128'h60;
+        end
+      end
+      reg_write_word(ADDRESS_ECC_CORRECTED + 12'(4 * partition), 32'h0);
+      reg_write_word(ADDRESS_ECC_UNCORRECTED + 12'(4 * partition), 32'h0);
+    end
+    fakeram_256x128_hooks::stuck_version++;
+    mixed_ecc_beats = 1'b1;
+
+    id = traffic_id();
+    for (int source = 0; source < NUM_RANKS; source++) begin
+      beats = traffic.collective(source, id, ORDER_ROTATING, -1, 0);
+      foreach (beats[k]) begin
+        position = int'(header_beat(beats[k].header));
+        even = (position % 2 == 0);
+        beats[k].data[5] = 1'b0;
+        beats[k].data[128 + 5] = !even;
+        beats[k].data[128 + 6] = !even;
+        ingress_queue[source].push_back(beats[k]);
+      end
+    end
+    id_known = 1'b1;
+    next_id = id + 1'b1;
+    wait_drained(20000, what);
+
+    mixed_ecc_beats = 1'b0;
+    clear_planted_faults();
+    for (int partition = 0; partition < NUM_RANKS; partition++) begin
+      reg_expect(ADDRESS_ECC_CORRECTED + 12'(4 * partition), 32'd32, $sformatf("%s, ECC_CORRECTED %0d", what, partition));
+      reg_expect(ADDRESS_ECC_UNCORRECTED + 12'(4 * partition), 32'd32, $sformatf("%s, ECC_UNCORRECTED %0d", what, partition));
+      reg_write_word(ADDRESS_ECC_CORRECTED + 12'(4 * partition), 32'h0);
+      reg_write_word(ADDRESS_ECC_UNCORRECTED + 12'(4 * partition), 32'h0);
+    end
   endtask
 
   // BIST from the TAP: one partition, then all; with +sram_stuck exactly one macro fails

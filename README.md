@@ -10,7 +10,7 @@ Taupo-A2A is the all-to-all transpose engine of one eight-rank group of a scale-
 
 Both levels are taken from the RTL through scan, clock trees, routing, fill, extraction and GDS at full size by `make signoff`, and both route with no router marker. **The partition is signed off**: its whole sign-off run S11 (commit 675de58, made in the top's build folder) ends in SIGNOFF PASS with 27 checks and the same figures as run S3 before it (`runs/signoff_partition_s11.txt`, figures in `runs/signoff.csv`); its RTL and flow are unchanged since P4. **The top is not signed off.** Its current layout is E18: the flow of commit 436e5f7 on the RTL of commit 675de58, in which the 1687 network clears the start bits at the tck edge that enters Test-Logic-Reset and the BIST sequencer takes each start bit through its own synchronizer alone, so that a TAP reset can no longer start BIST when one crossing is a core cycle faster than the other (design review DR-35). No earlier ECO or metal patch exists: E18 is built by the flow alone. Whole run S12 on E18 (commit 9486e84, 151 minutes, `runs/signoff_engine_s12.txt`, top figures in `runs/signoff.csv`) ended in SIGNOFF FAIL with 25 checks passed: levels failed only on its stale pending row, since the partition's report was now in the build (the row is removed, and a levels run alone then passes), and slack, ir and clocks are open as listed below. drc, lvs, routing, crossings, gatesim, equiv, rtl, mutants, coverage, power, electrical, corners, sdc, exceptions and constrained pass. The hand-off views of both levels (`make handoff`) were written again from E18 and P4, with each level's Liberty now from its plain view constraints. CI's function lane (both levels' sign-off function checks with mutants, latency, crossing skew) was run by hand on commit 411643d and passes (`runs/ci_checks.rst`); the whole CI was not run here, and the last CI run, on the landing before this change, passed in 9,751 s. The RTL is frozen at commit 5a464c2, with two later changes: a simulation-only assertion (commit eb1d784) and the TAP reset mend (commit 675de58; `runs/rtl_freeze.rst`).
 
-Each figure below names its run in `runs/table.rst`: P4 is the routed partition (commit d856463's flow), E18 the routed top (commit 675de58), S11 the partition's whole sign-off run and S12 the top's, S10 a mutants run on commit 5d6e445, C4 and C5 the CI runs.
+Each figure below names its run in `runs/table.rst`: P4 is the routed partition (commit d856463's flow), E18 the routed top (commit 675de58), S11 the partition's whole sign-off run and S12 the top's, S10 a mutants run on commit 5d6e445, S13 the function checks of both levels on the bench with the mixed ECC beats, C4 and C5 the CI runs.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -26,7 +26,7 @@ Each figure below names its run in `runs/table.rst`: P4 is the routed partition 
 | Flat timing across the hierarchy, SS and FF | met | FF met (hold +5.7 ps); SS setup -35.0 ps on ingress inputs into parser 1, missed | `make flat-timing-slow`, `-fast`, run E18 |
 | Scan chains, shift through every chain on the netlists | pass | all 56 chains (6 per partition, 8 at the top); the TAP's tdo flop is left off the chains (`doc/scan.rst`) | `make gatesim-scan-engine`, run E18 |
 | Routed netlists equal to the RTL | proved | sign-off equiv and rtl pass at both levels | runs S11, S12 |
-| Mutants caught (sign-off) | 26 of 30, 14 of 20 in control | both levels' draws pass | runs S11, S12 |
+| Mutants caught (sign-off) | 26 of 30, 14 of 20 in control | both levels' draws pass; the partition's control draw leaves survivor 110 alone since the mixed ECC beats of the registers test | runs S11, S12, S13 |
 | Coverage of lines and branches | 90% | sign-off coverage passes at both levels | runs S11, S12 |
 | SLVT share | at most 25% of cells | partition 4.1%, top 2.8% | `make cell-share`, runs P4 and E18 |
 | Hold buffers | under 7% of cell area | partition 1.52%; top 8.32% (21,382 buffers), missed | `make cell-share`, runs P4 and E18 |
@@ -47,7 +47,7 @@ Open, and listed with figures in `signoff/pending`, `doc/design_review.rst` and 
 - CI takes far longer than its 30-minute aim (9,751 s on the last landing), since both levels go through detailed routing at full size; the partition's mutants run in the function lane beside the flows.
 - The TAP's tdo flop is not scanned, since shift mode's scan_en budget ends at its falling sampling edge (`doc/scan.rst`); the plan asks for every flop on a chain.
 - Lockup latches at the top only between clock roots (DR-33).
-- Two mutants of the partition's control draw survive (109 and 110, design review, Weaknesses found by mutation); the draw passes, but the test for 109 (a beat with a corrected and an uncorrectable word counts only as uncorrectable) is owed.
+- One mutant of the partition's control draw survives (110, design review, Weaknesses found by mutation), out of reach of legal traffic by reasoning; the draw passes (run S13).
 
 ## Building and testing
 
