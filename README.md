@@ -8,7 +8,7 @@ Taupo-A2A is the all-to-all transpose engine of one eight-rank group of a scale-
 
 ## Status
 
-Both levels are taken from the RTL through scan, clock trees, routing, fill, extraction and GDS at full size by `make signoff`, and both route with no router marker. **The partition is signed off**: its whole sign-off run S11 (commit 675de58, made in the top's build folder) ends in SIGNOFF PASS with 27 checks and the same figures as run S3 before it (`runs/signoff_partition_s11.txt`, figures in `runs/signoff.csv`); its RTL and flow are unchanged since P4. **The top is not signed off.** Its current layout is E18: the flow of commit 436e5f7 on the RTL of commit 675de58, in which the 1687 network clears the start bits at the tck edge that enters Test-Logic-Reset and the BIST sequencer takes each start bit through its own synchronizer alone, so that a TAP reset can no longer start BIST when one crossing is a core cycle faster than the other (design review DR-35). No earlier ECO or metal patch exists: E18 is built by the flow alone. Whole run S12 on E18 (commit 9486e84, 151 minutes, `runs/signoff_engine_s12.txt`, top figures in `runs/signoff.csv`) ended in SIGNOFF FAIL with 25 checks passed: levels failed only on its stale pending row, since the partition's report was now in the build (the row is removed, and a levels run alone then passes), and slack, ir and clocks are open as listed below. drc, lvs, routing, crossings, gatesim, equiv, rtl, mutants, coverage, power, electrical, corners, sdc, exceptions and constrained pass. The hand-off views of both levels (`make handoff`) were written again from E18 and P4, with each level's Liberty now from its plain view constraints. CI's function lane (both levels' sign-off function checks with mutants, latency, crossing skew) was run by hand on commit 411643d and passes (`runs/ci_checks.rst`); the whole CI was not run here, and the last CI run, on the landing before this change, passed in 9,751 s. The RTL is frozen at commit 5a464c2, with two later changes: a simulation-only assertion (commit eb1d784) and the TAP reset mend (commit 675de58; `runs/rtl_freeze.rst`).
+Both levels are taken from the RTL through scan, clock trees, routing, fill, extraction and GDS at full size by `make signoff`, and both route with no router marker. **The partition is signed off**: its whole sign-off run S11 (commit 675de58, made in the top's build folder) ends in SIGNOFF PASS with 27 checks and the same figures as run S3 before it (`runs/signoff_partition_s11.txt`, figures in `runs/signoff.csv`); its RTL and flow are unchanged since P4. **The top is not signed off.** Its current layout is E18: the flow of commit 436e5f7 on the RTL of commit 675de58, in which the 1687 network clears the start bits at the tck edge that enters Test-Logic-Reset and the BIST sequencer takes each start bit through its own synchronizer alone, so that a TAP reset can no longer start BIST when one crossing is a core cycle faster than the other (design review DR-35). No earlier ECO or metal patch exists: E18 is built by the flow alone. Whole run S12 on E18 (commit 9486e84, 151 minutes, `runs/signoff_engine_s12.txt`, top figures in `runs/signoff.csv`) ended in SIGNOFF FAIL with 25 checks passed: levels failed only on its stale pending row, since the partition's report was now in the build (the row is removed, and a levels run alone then passes), and slack, ir and clocks are open as listed below. drc, lvs, routing, crossings, gatesim, equiv, rtl, mutants, coverage, power, electrical, corners, sdc, exceptions and constrained pass. The hand-off views of both levels (`make handoff`) were written again from E18 and P4, with each level's Liberty now from its plain view constraints. CI's function lane (both levels' sign-off function checks with mutants, latency, crossing skew) was run by hand on commit 411643d and passes (`runs/ci_checks.rst`); the whole CI was not run here, and the last CI run, on the landing before this change, passed in 9,751 s. The bench gained the registers test's mixed ECC beats after S11 and S12 (commit 9b40b48); with it both levels' function checks (run S13) and sign-off's gatesim (run S14, 24 of 24 at each level) pass. The RTL is frozen at commit 5a464c2, with two later changes: a simulation-only assertion (commit eb1d784) and the TAP reset mend (commit 675de58; `runs/rtl_freeze.rst`).
 
 Each figure below names its run in `runs/table.rst`: P4 is the routed partition (commit d856463's flow), E18 the routed top (commit 675de58), S11 the partition's whole sign-off run and S12 the top's, S10 a mutants run on commit 5d6e445, S13 the function checks of both levels on the bench with the mixed ECC beats, C4 and C5 the CI runs.
 
