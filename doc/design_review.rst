@@ -434,9 +434,10 @@ moderate when the plan would fail a target or a check but no data is at risk.
        indication's crossing a core cycle faster, which the constraints allow,
        the core saw a rising start with the arm flag just set, and every
        partition ran BIST.
-     - The network clears the start bits at the tck edge that enters
-       Test-Logic-Reset, and the sequencer takes each start bit alone, so no
-       two signals that crossed separately are combined.
+     - The sequencer takes each start bit alone, so no two signals that
+       crossed separately are combined, and a start bit that a TAP reset
+       clears only falls. The network clears the start bits at the first tck
+       edge in Test-Logic-Reset, with its other registers.
      - +test=tap_random (the usual TAP reset from each of those six states,
        start_all high), run by make crossing-skew with the start bits' and
        then the indication's synchronizers a core cycle late

@@ -153,10 +153,13 @@ reset, so the network resets synchronously.
 The TAP decodes Test-Logic-Reset into a flop that is high for every tck cycle
 that the TAP spends in that state.
 At every rising tck edge while that flop is high the instruction register loads
-IDCODE, and every SIB, partition register, SEQ and update bit clears.
-The start bits (start_all and partition_start) clear one edge earlier, at the
-edge that enters Test-Logic-Reset, so that no start bit is high while the
-Test-Logic-Reset indication is.
+IDCODE, and every SIB, partition register, SEQ and update bit clears, the start
+bits (start_all and partition_start) included.
+The start bits therefore fall at the first edge in Test-Logic-Reset, one edge
+after the Test-Logic-Reset indication has risen.
+Each start bit reaches the core through a synchronizer of its own and is never
+combined there with the indication, so that fall is no rising edge and starts
+nothing, whichever crossing is faster (interface document, Core side rules).
 Five tck edges with TMS high reach Test-Logic-Reset from any state, and the
 network has cleared by the edge that leaves it, so the usual reset of five
 edges with TMS high and one with TMS low leaves the TAP in Run-Test/Idle with a

@@ -319,9 +319,11 @@ The core acts on the network only in these ways:
 * A run starts only on a rising edge of a synchronized start bit.
   Core reset sets the edge detector's history to 1, so a bit that is already
   high when core reset ends starts nothing.
-* Every start bit is cleared at the tck edge that enters Test-Logic-Reset and
-  reaches the core through a synchronizer of its own, so the start bits that a
-  TAP reset clears start nothing.
+* Every start bit is cleared at the first tck edge in Test-Logic-Reset, one
+  edge after the Test-Logic-Reset indication rises, and reaches the core
+  through a synchronizer of its own, never combined there with the
+  indication. A start bit that a TAP reset clears only falls, so it starts
+  nothing, whichever crossing is faster.
 * An edge starts a run only if the core's arm flag is set.
   Core reset clears the flag, and it is set once the core has seen the
   synchronized Test-Logic-Reset indication.

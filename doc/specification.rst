@@ -597,9 +597,8 @@ Three rules keep such a state from acting on the core:
 * A run starts only on a rising edge of a synchronized start bit.
   Each edge detector's history flop is set high by core reset, so a start bit
   that is already high after reset is not an edge.
-* The network clears every start bit at the tck edge that enters
-  Test-Logic-Reset, the edge at which the Test-Logic-Reset indication rises,
-  so no start bit is high while the TAP is in Test-Logic-Reset.
+* The network clears every start bit at the first tck edge in
+  Test-Logic-Reset, one edge after the Test-Logic-Reset indication rises.
   Each start bit reaches the core through a synchronizer of its own and is
   never combined there with the separately synchronized indication, so the
   falling start bits of a TAP reset start nothing whichever crossing is

@@ -4,10 +4,11 @@
 // act only on a rising edge. Core reset sets each edge detector's history to
 // one, so a bit left high from power-up or from scan never starts a run, and
 // an edge starts one only after a Test-Logic-Reset has been seen since core
-// reset. The 1687 network clears the start bits at the tck edge that enters
-// Test-Logic-Reset, so every start bit is low while the TAP sits there; the
-// synchronized indication only arms the sequencer and is never combined with
-// a start bit, whose crossing may take a core cycle more or less.
+// reset. The 1687 network clears the start bits at the first tck edge in
+// Test-Logic-Reset, one edge after the indication rises. The synchronized
+// indication only arms the sequencer and is never combined with a start bit,
+// whose crossing may take a core cycle more or less, so a start bit that
+// falls there is no rising edge and starts nothing.
 module a2a_bist_sequencer
   import a2a_pkg::*;
 (

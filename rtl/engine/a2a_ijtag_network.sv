@@ -3,15 +3,12 @@
 // From tdi the scan path runs through the segments of SIB0 to SIB7 and then
 // through SEQ to the TAP. An open SIB puts its partition's 14-bit BIST
 // register in front of its own bit. BIST status comes in from the core
-// through synchronizers, and the network clears in Test-Logic-Reset. The
-// start bits clear already at the tck edge that enters Test-Logic-Reset, so
-// that each start bit alone tells the core whether it may start a run.
+// through synchronizers, and the network clears in Test-Logic-Reset.
 module a2a_ijtag_network
   import a2a_pkg::*;
 (
   input  logic                    tck,
   input  logic                    test_logic_reset,
-  input  logic                    test_logic_reset_next,
   input  logic                    capture,
   input  logic                    shift,
   input  logic                    update,
@@ -100,12 +97,14 @@ module a2a_ijtag_network
   end
 
   // Start bits
-  // Each start bit crosses into the core alone, through one synchronizer, so
-  // it must itself be low whenever the Test-Logic-Reset indication is high: it
-  // clears at the edge that enters Test-Logic-Reset, together with the
-  // indication's rise, and an update can set it only after the TAP has left.
+  // Each start bit crosses into the core alone, through one synchronizer, and
+  // the core starts a run only on its rising edge. It clears at the first tck
+  // edge in Test-Logic-Reset, with the rest of the network, one edge after the
+  // indication rises; a fall is no rising edge, so the order in which the two
+  // crossings arrive does not matter. An update can set it only after the TAP
+  // has left Test-Logic-Reset.
   always_ff @(posedge tck) begin
-    if (test_logic_reset || test_logic_reset_next) begin
+    if (test_logic_reset) begin
       partition_start <= '0;
       start_all <= 1'b0;
     end else if (update) begin

@@ -11,7 +11,6 @@ module a2a_tap_controller (
   output logic tdo,
 
   output logic test_logic_reset,
-  output logic test_logic_reset_next,
   output logic network_capture,
   output logic network_shift,
   output logic network_update,
@@ -76,14 +75,10 @@ module a2a_tap_controller (
     end
   end
 
-  // test_logic_reset is high while the TAP is in Test-Logic-Reset;
-  // test_logic_reset_next is high before the tck edge that enters or stays there.
-  assign test_logic_reset_next = state_next == TEST_LOGIC_RESET;
-
   always_ff @(posedge tck) begin
     state <= state_next;
     tms_history <= {tms_history[2:0], tms};
-    test_logic_reset <= test_logic_reset_next;
+    test_logic_reset <= state_next == TEST_LOGIC_RESET;
   end
 
   // Instruction register

@@ -19,7 +19,6 @@ module a2a_test_access
 );
 
   logic                 test_logic_reset;
-  logic                 test_logic_reset_next;
   logic                 network_capture;
   logic                 network_shift;
   logic                 network_update;
@@ -33,7 +32,6 @@ module a2a_test_access
     .tdi              (tdi),
     .tdo              (tdo),
     .test_logic_reset (test_logic_reset),
-    .test_logic_reset_next (test_logic_reset_next),
     .network_capture  (network_capture),
     .network_shift    (network_shift),
     .network_update   (network_update),
@@ -43,7 +41,6 @@ module a2a_test_access
   a2a_ijtag_network u_ijtag_network (
     .tck              (tck),
     .test_logic_reset (test_logic_reset),
-    .test_logic_reset_next (test_logic_reset_next),
     .capture          (network_capture),
     .shift            (network_shift),
     .update           (network_update),
