@@ -38,7 +38,7 @@ reread_constraints
 estimate_parasitics -placement
 with_scan_enable {
   repair_design
-  repair_timing -setup
+  with_port_hold_deferred {repair_timing -setup}
 }
 detailed_placement
 if {[info exists ::env(CLOCK_REPAIR_HOOK)]} {
@@ -46,7 +46,7 @@ if {[info exists ::env(CLOCK_REPAIR_HOOK)]} {
 }
 estimate_parasitics -placement
 with_scan_enable {
-  with_egress_hold_deferred {with_test_hold_limited {with_delay_cells {repair_timing -hold -hold_margin $hold_margin}}}
+  with_port_hold_deferred {with_test_hold_limited {with_delay_cells {repair_timing -hold -hold_margin $hold_margin}}}
 }
 detailed_placement
 check_placement

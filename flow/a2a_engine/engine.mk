@@ -85,7 +85,8 @@ endef
 $(foreach step,$(ENGINE_STEPS),$(eval $(call engine_step,$(word 1,$(subst :, ,$(step))),$(word 2,$(subst :, ,$(step))),$(word 3,$(subst :, ,$(step))))))
 
 # Clock tree, routing and the final views, with both corners of the partition's views
-ENGINE_LATE_STEPS := cts:8_placed:9_cts grt:9_cts:10_grt route:10_grt:11_route final:11_route:12_final
+ENGINE_LATE_STEPS := cts:8_placed:9_cts grt:9_cts:10_grt route:10_grt:11_route eco:11_route:11_eco \
+  final:11_eco:12_final
 ENGINE_LATE_COMMON := flow/common/platform.tcl $(ENGINE_FLOW)/config.tcl $(ENGINE_FLOW)/late.tcl \
   tools/hooks/clock_repair.tcl tools/hooks/route_repair.tcl
 ENGINE_VIEW_FILES := $(ENGINE_VIEWS)/a2a_partition.lef $(ENGINE_VIEWS)/a2a_partition_slow.lib \

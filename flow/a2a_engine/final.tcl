@@ -1,7 +1,7 @@
 # Fill, extraction, reports and the final views of the routed top
 
 source [file join [file dirname [info script]] late.tcl]
-open_stage 11_route
+open_stage 11_eco
 
 filler_placement $filler_cells
 global_connect

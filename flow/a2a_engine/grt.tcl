@@ -21,8 +21,10 @@ if {$overflow < $repair_overflow_limit} {
   global_route -start_incremental
   with_scan_enable {
     repair_design
-    repair_timing -setup
-    with_egress_hold_deferred {with_test_hold_limited {with_delay_cells {repair_timing -hold -hold_margin $hold_margin}}}
+    with_port_hold_deferred {
+      repair_timing -setup
+      with_test_hold_limited {with_delay_cells {repair_timing -hold -hold_margin $hold_margin}}
+    }
   }
   detailed_placement
   global_route -end_incremental

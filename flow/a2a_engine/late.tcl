@@ -65,21 +65,40 @@ proc with_delay_cells {script} {
   return -options $options $message
 }
 
-# Egress outputs' hold
-# An egress output's hold counts from the partition's early clock pin to the
-# top's mean register arrival, and both move until the top is routed. Repaired
-# at the clock tree and global route, the outputs took three delay cells (166
-# ps at SS) where the routed top needed far less, and flat timing then missed
-# setup at them by 21.8 ps (run E7). Their hold is left to the repair on
-# extracted wires after detailed routing. This is no constraint: sign-off
-# and the route step time these holds.
-proc with_egress_hold_deferred {script} {
+# Ports' hold
+# A port's hold counts from the top's mean register arrival, which moves until
+# the top is routed, and the estimates before routing read these holds worse
+# than the routed layout has them. Repaired at the clock tree and global
+# route, the egress outputs took three delay cells (166 ps at SS) where the
+# routed top needed far less, and flat timing then missed setup at them by
+# 21.8 ps (run E7). The ingress inputs did the same in run E18: global route's
+# repair gave ingress2_data[96] three delay cells (HB3, HB3, HB2, 220 ps at
+# SS), its routed hold slack at FF was +35.7 ps with them, and its setup
+# missed by 27.7 ps at SS; reg_req took four hold buffers into the register
+# port. The hold of every path from an input or to an output is therefore
+# left to the repair on extracted wires after detailed routing, which pads
+# each to the margin and no further. Around the repairs before routing, setup
+# repair included (it pads hold where it has sized cells), those holds are
+# not timed. This is no constraint: sign-off and the route step time them.
+proc port_hold_paths {} {
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni {core_clk cfg_clk tck}} {
+      lappend inputs $port
+    }
+  }
+  return [list $inputs [all_outputs]]
+}
+proc with_port_hold_deferred {script} {
+  lassign [port_hold_paths] inputs outputs
   foreach_mode {
-    set_false_path -hold -to [get_ports {egress?_valid egress?_data* egress?_header* egress?_error}]
+    set_false_path -hold -from $inputs
+    set_false_path -hold -to $outputs
   }
   set failed [catch {uplevel 1 $script} message options]
   foreach_mode {
-    unset_path_exceptions -hold -to [get_ports {egress?_valid egress?_data* egress?_header* egress?_error}]
+    unset_path_exceptions -hold -from $inputs
+    unset_path_exceptions -hold -to $outputs
   }
   return -options $options $message
 }

@@ -1,6 +1,13 @@
 # Timing-driven placement and repair from the stitched netlist
 
 set stage_input 7_scan_stitch.odb
+# Placement times capture mode beside func. In capture the register port's
+# cfg_clk flops and the TAP's and 1687 network's tck flops take core_clk
+# through their clock muxes, and reg_req, reg_write, reg_addr, reg_wdata, tms
+# and tdi have the ingress pins' 357 ps budget. Timed in func alone, where
+# those flops run at 4 and 20 ns, placement put them about 400 um from their
+# south-edge pins (run E18), and those paths then missed on wire alone.
+set stage_modes {func capture}
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] stack.tcl]
 
