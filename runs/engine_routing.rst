@@ -571,3 +571,98 @@ crossings              FAIL            pass            pass
 levels                 FAIL            not run         pass alone
 checks passed          20              --              25
 =====================  ==============  ==============  ==============
+
+Runs E19 and E20 (commits 8ab38b7 and 2555b63)
+----------------------------------------------
+
+E18's setup regressed against the listed figures of S9 on E16 (-10.2 ps in
+func, bist and tap, -42.2 ps in capture): -27.7 and -123.4 ps. Three causes
+were read from E18 and mended in one change of the top; the partition is
+untouched.
+
+* The start bits. The RTL of commit 8ab38b7 clears the 1687 start bits at
+  the first tck edge in Test-Logic-Reset again, with the network's other
+  registers, and keeps the sequencer's mend (each start bit crosses alone),
+  so tms no longer reaches their D logic. make crossing-skew passes on it
+  and still fails on the RTL of commit 9f9950e (start bits late: STATUS
+  0x3 after the TAP reset from all six scan states, 6 errors).
+* Capture budgets in placement. Placement now times func and capture
+  (commit 2555b63). The register port's pending flops moved from
+  y = 20..195 um (E18) to y = 9..73 um, the TAP's state flops from
+  (95, 329) to (72, 274) um; the tms pin is at (10.5, 0).
+* Hold padding before routing. The timer of the flow, run on E18's
+  extraction (laypnr's extract_parasitics -for_timing in a probe session;
+  it read ingress2_data[96] at -22.5 ps setup, sign-off -27.7 ps, and
+  reg_req into pending_wdata[6] at -123.7 ps, sign-off -123.4 ps), put the
+  three delay cells of ingress2_data[96] (hold95351 to hold95353) in the
+  global-route step, not the clock-tree step as the E18 record had it, and
+  found the same for reg_req's four hold buffers. Of E18's 11,829 hold
+  cells from before routing, 1,736 sat on paths that missed setup while
+  their hold slack exceeded the 5 ps margin plus the cell's own delay at
+  FF: 1,571 from ingress data inputs, 115 from ingress headers, 4 from
+  ingress valids and 46 whose start the census did not record. The hold of
+  every path from an input or to an output is now left to the repair on
+  extracted wires after routing, as the egress outputs' hold already was;
+  on E19 global route read the ingress holds at -90 ps and the routed
+  layout needed a fraction of that.
+
+E19 rebuilt the top from synthesis on this machine (synthesis to placement
+in about a minute, the clock-tree step 6 minutes, global route 4, route and
+its repair 8, six threads):
+
+=============================  ==============  ==============
+Stage                          E18             E19
+=============================  ==============  ==============
+placed WNS (ps)                --              -56.5 (TAP state[1], capture)
+tree, setup after repair (ps)  -240.0          -110.2
+tree, hold buffers             2,379           3,777 (met, +5.6 ps)
+global route, end of repair    -116.3          -14.6
+global route, hold buffers     9,410           6,962
+routed repair, setup/hold (ps) -123.8 / +1.9   -12.6 / -0.011
+routed repair, hold buffers    9,553           7,549
+router markers                 0               0
+instances                      673,426         674,216
+=============================  ==============  ==============
+
+A partial sign-off run on E19 (--only slack,clocks, -j 8; stopped in
+clocks' audit sessions when E20 replaced it) read setup met in func, bist and
+tap, -18.2 ps in capture (3 ends, tms into the TAP's state[1]), and hold at
+FF -0.8 ps in every mode (2 ends, ingress2_header[0] into
+u_parser2.in_chunk_beat_select[2]). On the capture path the TAP's tck flops
+take core_clk 84 ps before the register that the port budgets count from;
+the tck domain as a whole sits 10.7 ps before the mean of the registers on
+port paths at SS and 7.3 ps after it at FF, so moving the domain was not
+tried: sign-off holds those registers within 35.7 ps of that mean. A route
+step with the repair's -all_gains (trial T5) gave the same figures to the
+last digit and was not kept.
+
+E20 is E19 with the new ECO step (eco.tcl, between route and final): on the
+routed layout's own extraction it swapped the flavour of 20 cells, no wire
+changed (build/a2a_engine/reports/eco.rpt): the AND3 gates in front of
+in_chunk_beat_select[2] and [0] from LVT to RVT (hold -0.01 to +2.48 ps and
++0.64 to +2.96 ps), four cells of the tms path to SLVT (input2297,
+rebuffer7739 and rebuffer34229, BUFx12f, and the INVx1 at state[1]: setup
+-12.6 to +6.4 ps), one spine buffer from RVT to LVT, and 13 hold cells
+into the register port from RVT to LVT, each kept only where the ends it
+reaches keep 2 ps of hold. A partial sign-off run on E20 (--only
+slack,clocks, -j 8) passed every slack item (90 of 90; its only failure was
+the pending row that E18 had left): setup at SS +12.2 ps in func, bist and
+tap (ingress2_header[2] into in_chunk_beat_select[2]) and +0.4 ps in capture
+(tms into state[1]), hold +1.5 ps at FF (ingress2_header[0] into
+in_chunk_beat_select[2]), shift met.
+
+The own checks on E20: flat-timing-slow passes (setup +3.2 ps, hold +16.9
+ps; E18 -35.0 ps), flat-timing-fast passes (setup +151.8 ps, hold +1.5 ps),
+clock-tree passes (core_clk skew 30.5 ps SS and 24.2 ps FF, partitions
+aligned within -27.3 to -0.6 ps at SS and -13.8 to +14.1 ps at FF), ir-summary passes
+(the top's own cells 2.60% VDD at (391.96, 568.89) and 2.22% VSS; E18 4.16%
+and 3.44%), gatesim-scan-engine (56 chains), gatesim-bist (96 macros) and
+gatesim-reset-x pass, equivalence-engine passes, and cell-share fails with
+hold buffers at 7.18% of the top's cell area (E18 8.32%).
+
+Found on the way, and left as it is: final.tcl reads the written SPEF back
+with read_spef -corner, which the scenes of this flow do not take, so
+reports/final_timing.rpt and final_summary.rpt of the top time without
+wires (E20's summary reads hold -45.3 ps at a partition pin that sign-off
+and the flow's extraction read as met). Those two reports decide nothing;
+sign-off and the own checks time the written SPEF themselves.
