@@ -139,9 +139,13 @@ all six states::
    error: 20163.3 ns, cycle 28240: STATUS after the TAP reset from SHIFT_IR: register 008 reads 00000003, expected 0000000d
    BENCH FAIL: 6 errors in test tap_random
 
-With equal latencies that RTL passed. On commit 675de58 both late cases pass
-(46,279 cycles each), and so do the bench's bist, registers, resets and
-single tests.
+With equal latencies that RTL passed. On commit 675de58 both late cases
+passed (46,279 cycles each), and so did the bench's bist, registers, resets
+and single tests. On commit 8ab38b7, where the network clears the start bits
+at the first tck edge in Test-Logic-Reset again and the sequencer keeps
+taking each start bit alone, both late cases pass (46,279 cycles each), and
+the RTL of commit 9f9950e still fails with the start bits late (STATUS 0x3
+after the TAP reset from all six scan states, BENCH FAIL, 6 errors).
 
 Run E18's own checks
 --------------------
@@ -164,3 +168,31 @@ The four-state reset check with +order=core_first (core reset ending before
 the TAP is reset) fails on E18's netlist as described in the gate-level
 checks' README: ingress credits unknown from 140.7 ns, egress valid and error
 from 149.3 ns, no beat delivered.
+
+Run E20's own checks
+--------------------
+
+On the layout of commit 2555b63's flow (run E20, the RTL of commit 8ab38b7):
+
+============================  ========  =================================================
+Check                         Verdict   Figure
+============================  ========  =================================================
+gatesim-scan-engine           PASS      56 chains
+gatesim-bist                  PASS      96 macros in 8 partitions done and passed
+gatesim-reset-x               PASS      27 control outputs known to 1,307.3 ns
+gatesim-reset-x-rtl           PASS      27 control outputs known to 1,307.3 ns
+equivalence-engine            PASS      10 s, 18,462 registers
+clock-tree-engine             PASS      core_clk skew 30.5 ps (SS), 24.2 ps (FF),
+                                        partitions -27.3 to -0.6 ps (SS)
+flat-timing-slow              PASS      setup +3.2 ps, hold +16.9 ps
+flat-timing-fast              PASS      setup +151.8 ps, hold +1.5 ps
+cell-share                    FAIL      hold buffers 7.18% of the top's cell area
+                                        (18,816 buffers); SLVT 3.0%
+ir-summary                    PASS      top's own cells 2.60% VDD at (391.96, 568.89),
+                                        2.22% VSS; sums 0.47% VDD, 0.56% VSS
+============================  ========  =================================================
+
+The bad inputs of these checks were not run again: their scripts did not
+change. The four-state reset check with +order=core_first fails on E20's
+netlist as on E18's: ingress credits unknown from 140.7 ns, egress valid and
+error from 149.3 ns (24 outputs unknown).

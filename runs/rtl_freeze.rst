@@ -48,4 +48,8 @@ eb1d784    the write path's collision assertion waits until its reset  failing t
            that enters Test-Logic-Reset, and the BIST sequencer takes  start bit high could start BIST when the Test-Logic-Reset
            each start bit through its own synchronizer alone           indication's crossing was a core cycle faster than the
                                                                        start bit's; top only, the partition's RTL is unchanged
+8ab38b7    the 1687 network clears its start bits at the first tck     timing: the early clear brought tms into the start bits'
+           edge in Test-Logic-Reset again, with its other registers;   D logic, which missed capture-mode setup by 107.4 ps on
+           the sequencer keeps taking each start bit alone, and the    run E18; with each start bit crossing alone a fall one
+           TAP controller loses its next-state output                  edge later starts nothing (crossing-skew passes); top only
 =========  ==========================================================  ===========================================================
