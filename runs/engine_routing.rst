@@ -666,3 +666,31 @@ reports/final_timing.rpt and final_summary.rpt of the top time without
 wires (E20's summary reads hold -45.3 ps at a partition pin that sign-off
 and the flow's extraction read as met). Those two reports decide nothing;
 sign-off and the own checks time the written SPEF themselves.
+
+Whole runs S15 and S16
+----------------------
+
+The top's whole run S15 on E20 (commit dcd86fe, -j 12, 111 minutes, alone
+on the machine but for the hand-off views and two gate-level runs in its first
+minutes) ended in SIGNOFF FAIL with 26 checks passed. slack passed 90 of 90
+items (setup at SS +12.2 ps in func, bist and tap, +0.4 ps in capture, hold
++1.5 ps at FF; power 1,010.7 mW), and drc (every judged rule, 872 of 4,360
+windows), lvs, routing, crossings, gatesim, equiv, rtl, mutants, coverage,
+bench, electrical, corners, sdc, exceptions and constrained passed. ir was
+open under its row (3.75% VDD and 3.98% VSS at u_partition5's centre, the
+figures of every top since E11). clocks passed all 43 of its own items (in
+capture mode the TAP's tdo flop is 23.4 ps at TT and 30.0 ps at FF from the
+mean of the 2,432 port registers, against 35.7 ps; E18 read 37.6 and 42.2
+ps) and failed only because its pending row stood; the row is removed.
+levels failed: "no run of its own has judged this GDS" for a2a_partition.
+The partition's GDS had been streamed again from its unchanged final.def at
+the start of this session, since the new checkout's files were newer than
+the build's, and S11 had judged the earlier file.
+
+The partition's whole run S16 (commit 81a8183, -j 12, 37 minutes) on that
+GDS ended in SIGNOFF PASS with 27 checks and S3's and S11's figures (setup
++6.3 ps, hold +5.7 ps; mutants pass with survivor 110 of the control draw).
+A levels run of the top alone after it (S17, --only levels) passes. No whole
+run of the top has been made with both mended, so the top's last whole
+verdict is S15's SIGNOFF FAIL; with the clocks row gone and S16 in the
+build, ir alone would be left open, by these partial results.

@@ -2,20 +2,20 @@ name,figure,value
 a2a_engine,bench_chunk_major_drain_tbps,0.8329
 a2a_engine,bench_drain_tbps,2.8683
 a2a_engine,bench_ingress_egress_latency_cycles,17
-a2a_engine,cell_area_um2,17380.8
+a2a_engine,cell_area_um2,17207.9
 a2a_engine,core_area_um2,427542
 a2a_engine,die_area_um2,428907
 a2a_engine,excepted_endpoints,2110
 a2a_engine,exceptions,24
-a2a_engine,hold_slack_ns,0.005588
+a2a_engine,hold_slack_ns,0.001539
 a2a_engine,max_delays_ns,0.714
 a2a_engine,multicycles,13
 a2a_engine,period_ns,0.714
-a2a_engine,power_mw,1010.1
-a2a_engine,setup_slack_ns,-0.12342
-a2a_engine,synth_cells,40711
+a2a_engine,power_mw,1010.72
+a2a_engine,setup_slack_ns,0.000403
+a2a_engine,synth_cells,40715
 a2a_engine,timed_endpoints,300124
-a2a_engine,wire_length_um,3.5065e+06
+a2a_engine,wire_length_um,3.50335e+06
 a2a_partition,bench_chunk_major_drain_tbps,0.8329
 a2a_partition,bench_drain_tbps,2.8683
 a2a_partition,bench_ingress_egress_latency_cycles,17

@@ -59,6 +59,9 @@ S14  both       9b40b48   gatesim               --         --        --     --  
 E19  top        2555b63-  GDS                   -18.2 (SO) --        -0.8   --                0       674,216 instances, 70%            engine_routing.rst
 T5   top        2555b63-  route, trial          -12.6      --        -0.01  --                0       same figures as E19; not kept     engine_routing.rst
 E20  top        2555b63   GDS, ECO step         +0.4 (SO)  0         +1.5   --                0       20 flavour swaps on E19           engine_routing.rst
+S15  top        dcd86fe   whole sign-off        +0.4 (SO)  0         +1.5   --                0       FAIL: 26 pass; levels, clocks row signoff_engine_s15.txt
+S16  partition  81a8183   whole sign-off        +6.3       0         +5.7   --                0       SIGNOFF PASS: 27 checks pass      signoff_partition_s16.txt
+S17  top        81a8183+  levels alone          --         --        --     --                --      levels passes after S16           engine_routing.rst
 ===  =========  ========  ====================  =========  ========  =====  ================  ======  ================================  =============================
 
 A commit with a + means the working tree after that commit, and one with a -
@@ -71,7 +74,7 @@ E10 to T3 are the working tree of the changes that commit 37f11cf holds, and
 T4, E14 and E15 trials on commit e57a7ab's flow whose changes were not kept
 (T4's slack is against the budgets with their margins, E15's is sign-off's
 slack check alone, stopped after func, shift and capture); S5 and S7 are
-whole runs of the E13 layout (commit 37f11cf's flow) that did not end; E16 is the layout of commit cb49025's flow (its WNS and TNS flat timing's at SS, its hold flat timing's at FF), and S9 the whole run on it; E17 is the layout of commit 436e5f7's flow, its slack from a partial sign-off run (func setup; capture read -48.8 ps); E18 is that flow on the RTL of commit 675de58, S11 the partition's whole run in the same build (the same figures as S3), and S12 the top's whole run on E18 (func setup, TNS in func; capture read -123.4 ps); S13 the function checks of both levels with the registers test's mixed ECC beats, and S14 sign-off's gatesim on that bench; E19 is the flow of commit 2555b63 without its ECO step on the RTL of commit 8ab38b7 (slack from a partial sign-off run, capture setup and FF hold; func setup met), T5 a trial of E19's route step with the repair's -all_gains, and E20 E19 with the ECO step, its slack from a partial sign-off run over every mode (capture setup, the worst; func +12.2 ps); the flow that
+whole runs of the E13 layout (commit 37f11cf's flow) that did not end; E16 is the layout of commit cb49025's flow (its WNS and TNS flat timing's at SS, its hold flat timing's at FF), and S9 the whole run on it; E17 is the layout of commit 436e5f7's flow, its slack from a partial sign-off run (func setup; capture read -48.8 ps); E18 is that flow on the RTL of commit 675de58, S11 the partition's whole run in the same build (the same figures as S3), and S12 the top's whole run on E18 (func setup, TNS in func; capture read -123.4 ps); S13 the function checks of both levels with the registers test's mixed ECC beats, and S14 sign-off's gatesim on that bench; E19 is the flow of commit 2555b63 without its ECO step on the RTL of commit 8ab38b7 (slack from a partial sign-off run, capture setup and FF hold; func setup met), T5 a trial of E19's route step with the repair's -all_gains, and E20 E19 with the ECO step, its slack from a partial sign-off run over every mode (capture setup, the worst; func +12.2 ps); S15 is the top's whole run on E20 (setup in capture, the worst; func +12.2 ps), S16 the partition's whole run on its GDS as streamed again in this build (the same figures as S3 and S11), and S17 the top's levels check alone after S16; the flow that
 the G runs led to was committed as 54d1ad4, and E5's changes to the top's
 route steps with its record. S1 is the whole sign-off run of the P3 layout
 (runs/signoff.csv); its slack column is sign-off's, over every mode at both
